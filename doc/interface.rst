@@ -1,0 +1,349 @@
+Colemanite-RTR interface
+========================
+
+``rtr_core`` is the router of one node of a 4D torus. It has eight link ports
+(``xp xm yp ym zp zm wp wm``), one host injection port (``inj_``), one host
+ejection port (``ej_``), an AXI4-Lite configuration slave (``axi_``) and the
+scan ports. This note gives what is seen at every port and register, so that
+the block can be verified from it. Cycle numbers count rising edges of
+``core_clk`` unless a port is on ``cfg_clk``.
+
+Links are numbered in the order ``xp=0, xm=1, yp=2, ym=3, zp=4, zm=5, wp=6,
+wm=7``. Dimensions are numbered ``X=0, Y=1, Z=2, W=3``. Link ``xp`` connects to
+the plus-X neighbour, so ``rx_xp`` carries packets that travel in the minus
+direction and ``rx_xm`` packets that travel in the plus direction.
+
+Ports
+-----
+
+All port bits are sampled or driven by a register next to the pin, except
+``ej_ready`` (see `Ejection port`_).
+
+======================== ===== ======= ==========================================
+port                     dir   width   meaning
+======================== ===== ======= ==========================================
+``core_clk``             in    1       datapath clock, 1.0 GHz
+``cfg_clk``              in    1       configuration clock, ``core_clk`` / 2, rising
+                                       edges aligned with every other ``core_clk``
+                                       rising edge
+``core_rst_n``           in    1       core reset, active low, asynchronous assert
+``cfg_rst_n``            in    1       configuration reset, active low, asynchronous
+                                       assert; also the AXI master's reset
+``rx_<link>_valid``      in    1       a flit is on ``rx_<link>_flit``
+``rx_<link>_flit``       in    128     flit data
+``rx_<link>_side``       in    3       ``{vc, head, tail}``
+``rx_<link>_up``         in    1       receive link is up (from the link layer)
+``rx_<link>_credit``     out   2       one bit a VC, a credit returned to the sender
+``tx_<link>_valid``      out   1       a flit is on ``tx_<link>_flit``
+``tx_<link>_flit``       out   128     flit data
+``tx_<link>_side``       out   3       ``{vc, head, tail}``
+``tx_<link>_credit``     in    2       one bit a VC, a credit returned by the receiver
+``tx_<link>_up``         in    1       transmit link is up (from the link layer)
+``inj_valid``            in    1       host offers a flit
+``inj_flit``             in    128     flit data
+``inj_type``             in    2       ``{head, tail}``
+``inj_ready``            out   1       the router can take a flit
+``ej_valid``             out   1       the router offers a flit to the host
+``ej_flit``              out   128     flit data
+``ej_type``              out   2       ``{head, tail}``
+``ej_ready``             in    1       the host takes the flit
+``axi_awvalid``          in    1       AXI4-Lite write address valid
+``axi_awready``          out   1
+``axi_awaddr``           in    12      byte address
+``axi_wvalid``           in    1       AXI4-Lite write data valid
+``axi_wready``           out   1
+``axi_wdata``            in    32
+``axi_wstrb``            in    4       byte strobes
+``axi_bvalid``           out   1       write response valid
+``axi_bready``           in    1
+``axi_bresp``            out   2
+``axi_arvalid``          in    1       read address valid
+``axi_arready``          out   1
+``axi_araddr``           in    12
+``axi_rvalid``           out   1       read data valid
+``axi_rready``           in    1
+``axi_rdata``            out   32
+``axi_rresp``            out   2
+``scan_en``              in    1       scan shift enable, low in functional mode
+``scan_in``              in    16      chain inputs; chains 0 to 14 are on
+                                       ``core_clk``, chain 15 on ``cfg_clk``
+``scan_out``             out   16      chain outputs, low in the RTL
+======================== ===== ======= ==========================================
+
+The AXI ports are timed on ``cfg_clk``. All other data ports are timed on
+``core_clk``.
+
+Packets and flits
+-----------------
+
+A packet has 1 to 17 flits of 128 bits. The first flit is the head and carries
+the header. The last flit is the tail. A single-flit packet is both head and
+tail.
+
+============== ====================================================
+head bits      field
+============== ====================================================
+``[7:0]``      destination X coordinate
+``[15:8]``     destination Y coordinate
+``[23:16]``    destination Z coordinate
+``[31:24]``    destination W coordinate
+``[36:32]``    length in flits, 1 to 17
+``[127:37]``   payload, not read by the router
+============== ====================================================
+
+The router frames packets by the length field. A length of 0 or above 17 is a
+protocol error, and the packet is then taken as a single flit. Flit data,
+header included, leaves the router exactly as it entered. The sideband and
+type bits at the outputs are generated from the framing, so they are always
+consistent with the length field.
+
+Routing
+-------
+
+Routing is dimension order X, Y, Z, W. For each dimension the router computes
+the distance ``delta = (dest - coord) mod size``, from the ``COORD`` and
+``RING_SIZE`` registers. A dimension with ``delta = 0`` is done. Otherwise the
+packet moves in the plus direction when ``2 * delta <= size`` and in the minus
+direction otherwise, so a tie goes plus. A destination coordinate must be below
+the ring size. Other values route somewhere without loss, but not to a defined
+port.
+
+* A packet that arrives on a link of dimension ``d`` continues on the link of
+  the same direction while ``delta`` in ``d`` is not zero. It never turns back
+  on its ring.
+* When ``d`` is done, it turns into the first later dimension that is not done,
+  or is ejected to the host if all are done.
+* An injected packet enters the first dimension that is not done. A packet
+  addressed to its own node passes through the X slice and is ejected.
+* The route is computed from the registers as they stand when the head leaves
+  its receive buffer.
+
+A packet enters each dimension on VC0. It is sent on VC1 when it crosses the
+dimension's dateline link, that is when it leaves node ``p`` going plus or
+node ``p + 1 mod size`` going minus, where ``p`` is the ``DATELINE`` position.
+It stays on VC1 for the rest of that dimension: a packet received on VC1 is
+sent on VC1 when it continues in the same dimension.
+
+Link ports
+----------
+
+A link carries one flit a cycle, with ``rx_<link>_side = {vc, head, tail}``.
+Flits of different packets never interleave on a link. Gaps (valid low) may
+appear inside a packet.
+
+Flow control is by credits, one counter for each VC at the sender, counting
+free entries of that VC in the receiver's buffer (64 entries a VC).
+
+* **Receive side.** The router returns a credit by holding
+  ``rx_<link>_credit[vc]`` high for one cycle. At most one credit a VC leaves in
+  a cycle. After a core reset, and whenever ``rx_<link>_up`` rises, the router
+  advertises every free entry of each VC (64 for an empty buffer), one a VC a
+  cycle, starting within 4 cycles. After that one credit is returned for each
+  flit that leaves the buffer, after at most 4 cycles. While ``rx_<link>_up``
+  is low or the core is in reset, ``rx_<link>_valid`` is ignored and no credit
+  is returned. Entries that are freed meanwhile are advertised once the link is
+  up again.
+* **Transmit side.** The router's counters are zero after a core reset and
+  while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
+  Each credit pulse adds one. A head is sent on a VC only when that VC's
+  counter covers the whole packet (cut-through), and each flit then takes one
+  credit. A flit is never sent without a credit.
+* **Link down.** When ``rx_<link>_up`` falls inside a packet, the router
+  completes the packet with filler flits (all data bits zero) up to its length,
+  and counts one error. When ``tx_<link>_up`` falls inside a packet, the rest
+  of that packet is discarded at the router, and the link's next packet waits
+  for credits after ``tx_<link>_up`` rises.
+
+Protocol errors on a receive link each add one to that link's ``RX_ERRORS``
+counter, at most one a cycle:
+
+* the head bit does not match the framing, the tail bit does not match the
+  length count, or the VC bit of a body flit differs from its head's;
+* a head with a length of 0 or above 17;
+* a flit that arrives on a VC with no free entry (the sender overran its
+  credits). The flit is dropped, and traffic on that link is undefined until
+  the next core reset;
+* a packet completed with fillers after the link went down.
+
+Apart from an overrun, the flit is kept and forwarded as framed.
+
+Injection port
+--------------
+
+The host offers one flit a cycle on ``inj_valid``, ``inj_flit`` and ``inj_type
+= {head, tail}``. A transfer takes place at every rising edge at which both
+``inj_valid`` and ``inj_ready`` are high. The host buffer holds one queue of 128
+flits. ``inj_ready`` is registered and may fall while room remains, but a host
+that offers a flit every cycle is served at one flit a cycle while the network
+drains. Once a head is accepted the host must offer the rest of the packet
+without gaps. A host that leaves gaps only delays traffic behind it. ``inj_type``
+is checked against the framing, and each mismatch adds one to ``INJ_ERRORS``.
+
+Ejection port
+-------------
+
+The router offers a flit on ``ej_valid``, ``ej_flit`` and ``ej_type = {head,
+tail}``, and the host takes it at a rising edge with ``ej_ready`` high.
+``ej_valid`` and the data hold until taken. ``ej_ready`` acts in the same cycle,
+so a host that holds it high receives one flit a cycle. ``ej_ready`` may
+arrive 550 ps into the cycle. The ejection buffer holds 128 flits and takes
+the packets of the E turn buffer in order.
+
+Latency
+-------
+
+Latency is counted from the cycle in which a head is valid at an input port to
+the cycle in which it is valid at an output port, with no other traffic,
+credits available and ``ej_ready`` high. The router gives these latencies
+exactly, and the budget is the limit it is held to. ``T`` is the number of
+turns into a later dimension.
+
+=========================================== ============== ==============
+path                                        latency        budget
+=========================================== ============== ==============
+link in, same dimension, link out           3              6
+link in, ``T >= 1`` turns, link out         3 + 2T         6 + 2T
+link in, ``T`` turns, host out              5 + 2T         8 + 2T
+host in, first dimension, ``T`` turns,
+link out                                    4 + 2T         8 + 2T
+host in, host out (own node)                6              8
+=========================================== ============== ==============
+
+Each further flit of a packet follows one cycle after the one ahead of it when
+the flits enter back to back.
+
+Throughput
+----------
+
+Every link output, the ejection port and each turn buffer moves one flit a cycle
+under saturated traffic, with credits and ``ej_ready`` available. A link input
+and the injection port take one flit a cycle while their buffer has room.
+
+Arbitration and ordering
+------------------------
+
+Packets never interleave on a link, in a turn buffer or at the ejection port.
+Flits of one packet leave in order and unchanged. Where requests meet, the
+outcome is:
+
+=================================== ===============================================
+resource                            outcome
+=================================== ===============================================
+link output (two ring inputs and    one packet at a time, held from head to tail.
+the slice's turn buffer)            A new head is chosen round-robin among the
+                                    inputs whose head has the credits. The order
+                                    between packets of different inputs is free.
+two VCs of one receive buffer       each VC keeps its own order. A blocked VC never
+                                    holds the other one. Between the VCs the order
+                                    is free.
+turn buffer (up to four sources)    one source at a time, held from head to tail,
+                                    round-robin at packet boundaries in the order
+                                    injection, X, Y, Z, W slice. The order between
+                                    sources is free.
+ejection port                       packets in the order they enter turn buffer E
+=================================== ===============================================
+
+Packets from one input VC to one output keep their order.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block, and the two are
+timed together. Each reset is asserted asynchronously and synchronized in its
+own domain by a two-stage synchronizer followed by one reset register. Let
+edge ``k`` be the first rising edge of the domain's clock at which the reset
+pin is sampled low, and ``m`` the first at which it is sampled high again.
+
+======================================== =========================================
+event                                    edge
+======================================== =========================================
+last transfer accepted on the ready      ``k + 2``
+ports of that domain
+logic of the domain cleared              every edge from ``k + 3`` while the pin
+                                         stays low, and up to ``m + 2``
+first edge at which the logic runs       ``m + 3``
+ready outputs high again                 after edge ``m + 3``, so the first transfer
+                                         can be at ``m + 4``
+======================================== =========================================
+
+A core reset discards every packet inside the router, clears the credit
+counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS`` and the routing
+registers (``COORD``, ``RING_SIZE``, ``DATELINE`` and later the injection
+reserve). While the core is in reset no credit is returned, ``tx_<link>_valid``
+and ``ej_valid`` are low, and ``inj_ready`` is low. After it, the receive
+buffers advertise their space and the links recover without a reset of the
+neighbours.
+
+A configuration reset alone clears only the AXI interface and its response
+state. Routing and the counters keep their values, and traffic goes on. A core
+reset alone leaves the AXI interface working.
+
+Configuration registers
+-----------------------
+
+The AXI4-Lite slave takes one transaction at a time. A write needs its address
+and its data, which may come in either order, and gets one response. When a
+write and a read are both ready in the same ``cfg_clk`` cycle, the write is
+done first. Address bits ``[1:0]`` are ignored. ``axi_wstrb`` selects the bytes
+written. The ready outputs are registered and may toggle.
+
+======== ================ ====== =========== =====================================
+offset   name             access reset       contents
+======== ================ ====== =========== =====================================
+0x000    ID               RO     0x52540001  block identifier and version
+0x004    STATUS           RO                 bit 0: core in reset, bits [15:8]:
+                                             ``rx_<link>_up``, bits [23:16]:
+                                             ``tx_<link>_up``, by link number
+0x010    COORD            RW     0           this node's coordinate, X in
+                                             [7:0], Y [15:8], Z [23:16], W [31:24]
+0x014    RING_SIZE        RW     0x01010101  ring size of each dimension, 1 to
+                                             255, same layout
+0x018    DATELINE         RW     0           dateline position ``p`` of each
+                                             dimension, same layout
+0x01C    INJ_RESERVE      RO     0           reserved for the injection reserve
+                                             enable, reads 0 in this revision
+0x100    RX_FLITS[0..7]   RW     0           flits received on each link, at
+                                             0x100 + 4 * link
+0x120    INJ_FLITS        RW     0           flits accepted on the injection port
+0x140    TX_FLITS[0..7]   RW     0           flits sent on each link, at 0x140 +
+                                             4 * link
+0x160    EJ_FLITS         RW     0           flits taken on the ejection port
+0x180    RX_ERRORS[0..7]  RW     0           protocol errors on each receive
+                                             link, at 0x180 + 4 * link
+0x1A0    INJ_ERRORS       RW     0           type mismatches on the injection port
+======== ================ ====== =========== =====================================
+
+Responses:
+
+* ``OKAY`` for every access to a mapped register. A write to a read-only
+  register is ignored.
+* ``DECERR`` (``2'b11``) for an unmapped address. A read returns 0 and a write
+  is ignored.
+* ``SLVERR`` (``2'b10``) for an access to a register at 0x010 and above while
+  the core is in reset. A read returns 0 and a write is ignored. ``ID`` and
+  ``STATUS`` answer ``OKAY`` at all times.
+
+The counters are 32 bits and wrap. ``RX_FLITS`` counts every flit taken while
+the link is up, including dropped ones, and ``TX_FLITS`` every flit sent. A
+write loads the counter. An event in the core cycle in which the write is
+applied is added to the written value, so no event is lost.
+
+Routing registers are meant to be written while the router is idle. A write
+under traffic takes effect for every head that leaves its receive buffer after
+the write is applied, and heads that left earlier keep their route. Packets
+are then delivered without loss or duplication, but possibly to another port
+than the new configuration would choose, and a ring may deadlock if a dateline
+moves under traffic. A core reset clears that state.
+
+A write is applied in the core domain, and a read samples it, within 6
+``core_clk`` cycles of the AXI handshake. Of a write and a read to one address,
+the one handled first is seen first, and the write goes first when both are
+ready together.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit a clock. Chains 0 to 14 hold
+``core_clk`` registers and chain 15 the ``cfg_clk`` registers. In the RTL the
+chains are not yet stitched and ``scan_out`` is low. Scan is inserted after
+synthesis, and functional mode holds ``scan_en`` low.
