@@ -148,6 +148,9 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
   Each credit pulse adds one. A head is sent on a VC only when that VC's
   counter covers the whole packet (cut-through), and each flit then takes one
   credit. A flit is never sent without a credit.
+* **Link layer.** The link layers lower ``up`` at both ends while either
+  router is in reset or the link has failed, and raise it only when both ends
+  are out of reset. The credit recovery after a lone core reset rests on this.
 * **Link down.** When ``rx_<link>_up`` falls inside a packet, the router
   completes the packet with filler flits (all data bits zero) up to its length,
   and counts one error. When ``tx_<link>_up`` falls inside a packet, the rest
@@ -265,6 +268,9 @@ first edge at which the logic runs       ``m + 3``
 ready outputs high again                 after edge ``m + 3``, so the first transfer
                                          can be at ``m + 4``
 ======================================== =========================================
+
+A reset pulse must last at least two cycles of its domain's clock with the
+clock running.
 
 A core reset discards every packet inside the router, clears the credit
 counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS`` and the routing

@@ -19,7 +19,7 @@ module               count contents
 ``rtr_host_buffer``  1     injection input register, 128-flit queue, route,
                            ``inj_ready``, injection source register
 ``rtr_ej_buffer``    1     128-flit ejection queue and the ejection port
-``rtr_route``        10    combinational route of a head (``route_t``)
+``rtr_route``        9     combinational route of a head (``route_t``)
 ``rtr_slice``        4     allocator, 3x3 crossbar, transmit registers, link
                            credit counters, turn queue control
 ``rtr_turn_queue``   4     two-entry queue at the slice's inner band edge

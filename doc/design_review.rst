@@ -1,0 +1,122 @@
+Design review
+=============
+
+Before any design work the architecture plan went to reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it step by step and reported only the faults they could show. The
+specification carries the fix of every finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 17-flit packet turning from X into Y. The turn queue sat at the center
+       behind registered hops with its own credits, which took four cycles to
+       return, so two entries moved 500 flits in 1,000 cycles. Every turn,
+       injection and ejection were capped the same way.
+     - high
+     - The turn queue sits beside the allocator of its slice, where its round
+       trip is two cycles. The one-cycle loop runs from the queue head to the
+       turn buffer and back, and the flit crosses in the cycle of its grant.
+     - ``+test=workload`` (``min_flits_per_kcycle`` over every output and turn
+       buffer), ``+test=dr1_turns``
+   * - DR-2
+     - A packet with one turn counted nine stages against a budget of eight,
+       and the row for a further turn left a stage out.
+     - high
+     - A stage table in which a turn costs two stages. Wire stages are allowed
+       only before the first allocation or after the last.
+     - ``+test=latency`` (``latency_margin_cycles``, zero to three turns, host
+       paths)
+   * - DR-3
+     - VC0 drains its backlog in every read cycle while VC0 flits keep
+       arriving, and a single-flit VC1 packet shifts the pairing phase of VC0.
+       The next VC0 pair completes in a read cycle and a flit is overwritten,
+       or the output loses a cycle for good.
+     - high
+     - One write staging word per buffer, shared by both VCs, with the fixed
+       write and read schedule kept.
+     - ``+test=dr3_odd_vc``, the receive buffer unit bench
+   * - DR-4
+     - With ``ej_ready`` registered at the pin, the ejection buffer learns of a
+       transfer a cycle late and loads a new flit only every second cycle.
+     - high
+     - ``ej_ready`` drives the load enable of the ejection output registers
+       directly, as a written exception to registering every port bit.
+     - ``+test=workload`` (ejection at 1,000 flits a kcycle),
+       ``+test=backpressure`` (random ``ej_ready``)
+   * - DR-5
+     - After a core reset in mid-traffic the counters of the router returned
+       to 64 while a neighbour still held 40 of its flits, so it could overrun
+       the neighbour. The neighbour lost the credits of 50 discarded flits, and
+       a partial packet left its output allocated.
+     - high
+     - Receivers advertise their space after a reset and on link up. Sender
+       counters are zero after a reset and while the link is down. Each link
+       has ``up`` inputs, and a packet cut off by a link going down is
+       completed with filler flits and counted.
+     - ``+test=core_reset``, ``+test=link_updown``, the link credit model check
+   * - DR-6
+     - ``inj_ready`` and the AXI ready outputs were still high at the first edge
+       at which the reset acted, so a flit or an AXI write was accepted and then
+       cleared.
+     - medium
+     - Ready outputs fall one cycle before the logic behind them enters reset
+       and rise only after it has left. ``cfg_rst_n`` is also the interface
+       reset of the AXI master.
+     - ``+test=reset_ready``
+   * - DR-7
+     - A lone configuration reset returned the coordinates to their reset
+       values under traffic. Packets were ejected at the wrong node or bounced
+       between two routers until the buffers deadlocked.
+     - medium
+     - Routing registers, counters and the later reserve enable are
+       ``core_clk`` registers reset by ``core_rst_n``. The ``cfg_clk`` domain
+       holds only the AXI interface and the read path.
+     - ``+test=cfg_reset``
+   * - DR-8
+     - With a three-cycle round trip, depth 3 leaves an injected packet two
+       entries once the reserve needs two free, and injection runs at two
+       thirds of the rate. Sizing the depth by cell count also moved a
+       throughput parameter by an estimate.
+     - medium
+     - ``TURN_DEPTH`` is at least the round trip plus the reserved entry, 4.
+       The cell-count rule picks only among depths that meet this bound.
+     - cell counts at each depth in the run record of the first synthesis,
+       ``+test=workload`` with the reserve on in the ECO revision, the
+       turn-buffer model check
+   * - DR-9
+     - The registers and output selection of two link buffers needed about
+       630 um2 in a 1,045 um2 buffer channel, with 1,040 SRAM pins on its
+       faces. The widths of the center band added to 204 um in a 196 um core.
+     - medium
+     - The buffer channel is about 32 um wide, and the center band has one
+       105 um region between the host and ejection SRAMs for the host logic and
+       the turn column.
+     - the placement and global-route run record in ``runs/`` (congestion over
+       the buffer channels and SRAM pin edges)
+   * - C-1
+     - An SRAM clock offset sized at SS shrinks by nearly half at FF, where
+       clock buffers are nearly twice as fast, and SRAM input hold is lost
+       there.
+     - low
+     - The offset is stated at FF, at least 40 ps.
+     - hold at FF in sign-off
+   * - C-2
+     - With a zero minimum input delay, input port registers on the mean clock
+       need a hold buffer on each of some 1,200 inputs.
+     - low
+     - Input port registers take their clock 10 to 20 ps ahead of the mean.
+     - port budgets and hold at FF in sign-off
+   * - C-3
+     - The SRAM pin count was given as 519.
+     - low
+     - 520 signal pins and a clock, which sets the 1,040 pins on each buffer
+       channel.
+     - the placement and global-route run record in ``runs/``

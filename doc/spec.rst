@@ -1,0 +1,614 @@
+Colemanite-RTR specification
+============================
+
+Colemanite-RTR is the router core of our 4D-torus interconnect chip, which has
+one router. The block, ``rtr_core``, takes packets from eight link ports and a
+host injection port, routes them through four dimension slices and sends them
+out on eight link ports or to the host through the ejection port. It is built
+flat on ASAP7 for 1.0 GHz at the slow corner, with ten ``fakeram7_64x256``
+SRAMs and about 50,000 cells (planned).
+
+Each node has a plus and a minus link in each of the dimensions X, Y, Z and W.
+Routing is dimension order. A packet travels the X ring first, then Y, Z and W,
+and takes the shorter way around each ring. Packets move by virtual cut-through,
+so a head is sent on a link only when the next router has room for the whole
+packet. Each link carries two virtual channels (VCs), which serve as dateline
+VCs and break the cycle of each ring.
+
+Virtual cut-through follows the Angara router described in A. S. Simonov,
+*Simulation model of the Angara high-speed communication network with kD-torus
+topology*, and the 128-bit flit follows his thesis *Architecture of a
+communication network with kD-torus topology*, Appendix A.
+
+Flit rate and packets
+---------------------
+
+A link is eight lanes at 16.25 GT/s with 128b/130b coding. Its payload rate is::
+
+    16.25 GT/s x 8 lanes x 128 / 130 = 128 Gb/s = 128 bits x 1.0 GHz
+
+One 128-bit flit a nanosecond is therefore the link rate, and ``core_clk`` runs
+at it. Each port and each turn buffer must move one flit a cycle.
+
+A flit is 128 data bits plus three sideband bits (``{vc, head, tail}``) on a
+link and two type bits (``{head, tail}``) on the host ports. A packet has 1 to
+17 flits, and its head carries the destination and the length. The header
+layout, the ports, the registers and the reset behaviour are specified in
+*Colemanite-RTR interface* (the interface note), and the modules and their
+boundaries in *Units and their interfaces* (the unit note).
+
+Microarchitecture
+-----------------
+
+Data flows west to east. Each link port and the host port fill a receive buffer
+built on one SRAM. Each dimension has a slice with an allocator and a 3x3
+crossbar. Its inputs are the two ring directions and its turn buffer, and its
+outputs are the two transmit links and a turn queue. A packet that finishes a
+dimension leaves through the turn queue into the turn buffer of the next
+dimension it needs, or into turn buffer E, which feeds the ejection buffer (the
+tenth SRAM). The configuration block holds the coordinates, ring sizes, dateline
+positions and per-port counters behind AXI4-Lite.
+
+Receive buffers
+~~~~~~~~~~~~~~~
+
+A link receive buffer holds two VCs of 64 flits in one ``fakeram7_64x256``. The
+SRAM has one read-write port and no write mask, so a 256-bit word holds two
+flits of the same VC and each VC owns 32 of the 64 words. Writes and reads
+alternate on a fixed schedule, writes in even cycles and reads in odd ones. One
+word written and one word read in alternate cycles carry one flit a cycle in and
+one flit a cycle out. Only flit data is stored. The VC is given by the SRAM
+half, and the head and tail bits are regenerated from the length field.
+
+Each VC has a pairing register, which keeps a flit until its partner arrives,
+and a holding register, which keeps the second flit of a word that was read. A
+pair can complete in a read cycle, after an odd-length packet on the other VC
+or after a gap on the link. It then waits in a write staging word, shared by
+both VCs, until the next write cycle.
+
+One staging word is enough. In any n cycles at most n flits arrive, and each
+completed pair uses two of them, except that up to two pairs can use a flit that
+was already waiting in a pairing register. So at most n/2 + 1 pairs complete,
+while at least floor(n/2) write cycles pass, and completed pairs never lead the
+write cycles by more than one.
+
+The read side serves each VC from its oldest flit. In order of age these are
+the holding register, the SRAM, the staging word and the pairing register. A
+flit goes from the input register straight to the VC lane (the bypass) when its
+VC holds nothing older, and the uncontended latency is set by that path. A lone
+tail flit can be read from the pairing register. It does not wait for a partner,
+so the credit count stays exact.
+
+A credit is returned for each flit that leaves the buffer. With 64 entries a VC,
+a single VC keeps one flit a cycle as long as the credit round trip, from a flit
+leaving the sender to its credit counted again there, is at most 47 cycles,
+since a 17-flit head needs 17 of the 64 credits.
+
+The host receive buffer uses the same SRAM schedule as one queue of 128 flits,
+because the host side has no dateline. Its output register is the injection
+source of turn buffers X to W and is placed in the center band beside them.
+
+Slices and turn queues
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice allocates its two transmit links and its turn queue among three
+inputs, the VC lanes of its two ring buffers and the lane of its turn buffer. A
+new packet is chosen round-robin at packet boundaries, and the output stays with
+it up to its tail. A head is sent on a link only when the VC it takes there has
+credits for the whole packet. The crossbar writes the transmit register next to
+the east pins or the turn queue.
+
+The turn queue has two entries and sits beside its allocator, at the edge of
+the slice band nearest the center. The allocator sees a pop one cycle after it
+happens. An entry written in cycle c can be popped in cycle c + 1 and written
+again in cycle c + 2, so the round trip is two cycles and two entries carry one
+flit a cycle. The queue head is the source that requests the turn buffers.
+
+Turn buffers and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are five turn buffers of ``TURN_DEPTH`` flits in flops, each with a
+source arbiter and free-entry count.
+
+============ ===============================
+turn buffer  sources
+============ ===============================
+X            injection
+Y            injection, X slice
+Z            injection, X and Y slices
+W            injection, X, Y and Z slices
+E            X, Y, Z and W slices
+============ ===============================
+
+A packet addressed to its own node enters through turn buffer X, leaves the X
+slice at its turn output without a hop and goes on to E. This keeps each turn
+buffer at four sources or fewer.
+
+In one cycle a turn buffer checks its free count, arbitrates among the
+requesting queue heads, grants one and updates its count, and the granted flit
+crosses to the turn buffer in the same cycle. A source keeps the grant from
+head to tail, and packets do not interleave inside a turn buffer. The consumer is
+the allocator of the buffer's slice (or the ejection buffer), and its pop
+reaches the free count one cycle later, outside the loop.
+
+This credit loop is the main timing risk of the block, and it has no pipeline
+stage. The latency budget allows exactly two stages for each further turn (see
+Latency below), and the performance model of the machine assumes these
+latencies. A stage in the loop would add a third stage to each turn. The loop
+runs from each queue head to the turn column at the die center and back. We
+plan it at SS as follows, to be replaced by the timing of the first placement.
+
+============================================= ==============
+step                                          planned (ps)
+============================================= ==============
+request register, clock to output             80
+request wire to the turn column, about 90 um  100
+free-count check, arbitration, grant          250
+grant wire back to the queue                  100
+pop as load enable of the queue head          150
+setup and uncertainty                         60
+total                                         740
+============================================= ==============
+
+Turn buffer depth
+~~~~~~~~~~~~~~~~~
+
+An entry granted in cycle c holds its flit from cycle c + 1, is popped at the
+earliest in that cycle and is counted free again in cycle c + 3. The round trip
+is three cycles, so three entries carry one flit a cycle. The injection reserve
+of the ECO keeps one more entry for network traffic, and an injected packet
+then uses at most ``TURN_DEPTH - 1`` entries. Injection keeps one flit a cycle
+with the reserve on only when ``TURN_DEPTH - 1 >= 3``, which gives a lower bound
+of 4. A depth of 3 would inject at two thirds of the rate.
+
+``TURN_DEPTH`` is the sizing parameter. Its accepted range is 3 to 6, and the
+bound leaves 4, 5 and 6. After the first synthesis we set it, among these, to
+the depth whose cell count comes nearest to 50,000. The counts of the first
+synthesis are in the run record.
+
+Ejection path
+~~~~~~~~~~~~~
+
+Turn buffer E feeds the ejection buffer, one SRAM holding a queue of 128 flits
+with the same schedule and bypass as a receive buffer. Its output registers sit
+in the east port channel next to the ``ej_`` pins.
+
+``ej_ready`` is the one port bit that is not used only through a register. It
+arrives 550 ps into the cycle. If it were registered, the buffer would learn of
+a transfer a cycle late and could load a new flit only every second cycle. So
+``ej_ready`` drives the load enable of the 131 ejection output registers
+directly, besides its port register. The rest of the ejection buffer works
+from the registered copy and keeps the next flit ready beside the output
+registers. The timing of this path is in Timing budgets below.
+
+Latency
+~~~~~~~
+
+Latency counts ``core_clk`` cycles from a head valid at an input port to the
+head valid at an output port, without contention. A turn replaces the transmit
+register with the turn queue and adds the turn buffer and the allocation in the
+next slice, so it costs two stages.
+
+====================================== ======================================================= ====== ======
+path                                   stages                                                  count  budget
+====================================== ======================================================= ====== ======
+link in, same dimension, link out      input register, buffer output (bypass), allocation      3      6
+                                       into the transmit register
+link in, one turn, link out            input register, buffer output, allocation into the      5      8
+                                       turn queue, turn buffer, allocation into the transmit
+                                       register
+each further turn                      allocation into the next turn queue, turn buffer        +2     +2
+link in, host out                      input register, buffer output, turn queue, turn         5      8
+                                       buffer E, ejection output register (bypass)
+host in, first link                    input register, host buffer output, turn buffer,        4      8
+                                       allocation into the transmit register
+====================================== ======================================================= ====== ======
+
+The interface note (section Latency) gives the resulting latency of each path
+as the contract, and the reference model matches it cycle for cycle. A wire
+stage may be added where the floorplan needs one, but only before the first
+allocation or after the last, so that a turn still costs two stages.
+
+Deadlock freedom
+~~~~~~~~~~~~~~~~
+
+Within a ring, a packet enters on VC0 and moves to VC1 on the hop that crosses
+the dateline link of that dimension, then stays on VC1 to the end of the
+dimension. A shortest route crosses the dateline at most once and does not turn
+back on its ring. The channel order within a ring is therefore VC0 before the
+dateline, then VC1, and no cycle of dependencies closes around the ring.
+
+Turn buffers lead only to later dimensions or to ejection, so the dependencies
+between dimensions run X to Y to Z to W to E and close no cycle either. Link
+buffers use whole-packet credits, and a VC holds 64 flits against a longest
+packet of 17. A packet that has started on a link has room for all its flits in
+the buffer ahead, so it does not wait for space on that link.
+Traffic to the host drains as long as the host eventually raises ``ej_ready``.
+
+Link down and up, and reset recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link has ``up`` inputs from its link layers, which lower them when either
+router resets or the link fails. The receiver advertises its free entries after
+a core reset and whenever its ``rx_<link>_up`` rises, one credit a VC a cycle.
+The sender's counters are zero after a core reset and while ``tx_<link>_up`` is
+low. A router that resets alone therefore cannot overrun a neighbour that still
+holds its flits, and the neighbour gets back the credits of the flits that were
+discarded.
+
+A packet cut off by a receive link going down is completed with filler flits up
+to its length and counted as an error. Downstream outputs that already carry its
+head are released at its tail. When a transmit link goes down inside a packet,
+the rest of the packet is discarded at the router. The interface note (section
+Link ports) gives the exact rules.
+
+Resets and the ready rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain clears only that domain. A core reset discards the
+packets inside the router, clears the counters and the routing registers, and
+the links recover through the credit handshake above without a reset of the
+neighbours. The ``cfg_clk`` domain holds only the AXI4-Lite interface, its
+response state and the read data path. Routing registers, counters and the
+later reserve enable are ``core_clk`` registers reset by ``core_rst_n``. A lone
+``cfg_rst_n`` therefore leaves routing as configured, and traffic goes on.
+
+No port accepts a transfer while the logic behind it is in reset. A unit holds
+its ready output low while either the synchronizer output or its reset
+register is high, so ``inj_ready`` and the AXI ready outputs fall one cycle
+before the logic enters reset and rise only after it has left. While the core
+is in reset no credit is returned and ``tx_<link>_valid`` and ``ej_valid`` are
+low. The interface note (section Clocks and resets) gives the edge of each
+event and the AXI responses during a core reset.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============ ============ ==========================================
+clock           func         shift        domain
+=============== ============ ============ ==========================================
+``core_clk``    1.000 ns     10 ns        datapath, buffers, routing registers,
+                                          counters
+``cfg_clk``     2.000 ns     10 ns        AXI4-Lite interface and read data path
+=============== ============ ============ ==========================================
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block, with its rising
+edges on every other ``core_clk`` rising edge. The constraints create it on its
+port with that phase, and the two clocks are timed together. A crossing path
+gets one ``core_clk`` period at worst. The two trees are balanced to each other
+at the crossing registers. There are no asynchronous clocks.
+
+Both resets are active low and asserted asynchronously. Each is sampled by a
+two-flop synchronizer in its domain, and each unit registers the synchronizer
+output once more into a reset register of the unit. Registers that need a reset take
+it synchronously, because no ASAP7 scan flop has an asynchronous reset. Data
+registers have no reset.
+
+There are two modes. In ``func`` both clocks run at speed and ``scan_en`` is
+low. In ``shift`` ``scan_en`` is high and both clocks run at 100 MHz. The flops
+are scan flops stitched into 16 chains, chains 0 to 14 on ``core_clk`` and
+chain 15 on ``cfg_clk``. Each chain holds one clock domain, so no lockup latch
+is needed. Clock gates are ICGs whose test enable is ``scan_en``, so all
+gated clocks run during shift. The chains are stitched by location after the
+first global placement.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF
+(0.77 V, 0 C). The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+============================ ======= =========== ============== ===============
+ports                        edge    clock       input delay    output delay
+============================ ======= =========== ============== ===============
+``rx_<link>_*``              west    core_clk    450 ps         450 ps
+``inj_*``                    west    core_clk    550 ps         550 ps
+``tx_<link>_*``              east    core_clk    450 ps         450 ps
+``ej_*``                     east    core_clk    550 ps         550 ps
+``axi_*``                    south   cfg_clk     900 ps         900 ps
+all ports in ``shift``       all     both        40% of 10 ns   40% of 10 ns
+============================ ======= =========== ============== ===============
+
+The link budgets are 450 ps because the link layers abut the block on both
+sides. Minimum input and output delays are zero, and each port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Port budgets count from the mean
+clock arrival at the port registers. The input registers take their clock 10 to
+20 ps ahead of the mean, so that hold is met with a zero minimum input delay
+without a buffer on each of some 1,200 inputs. The output registers take it at
+or after the mean. Every port bit has its register next to its pin, and the
+450 ps budgets leave over 400 ps for the wire between pin and register.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM Liberty view is typical only. Sign-off derates it by 10%, and any
+figure that rests on it is an estimate. Read data comes 218 ps after the clock
+(240 ps derated), and the inputs need 50 ps of setup and hold (55 ps derated).
+
+The SRAMs are clocked ahead of the registers around them. Hold at an SRAM input
+needs the clock-to-output of the launching register plus its wire to exceed
+55 + 8 ps minus the offset. A scan flop gives about 35 ps at FF, so without an
+offset some 2,600 SRAM inputs would each need a delay buffer. The offset is set
+at the fast corner, where clock buffers are nearly twice as fast as at SS. We
+require at least 40 ps at FF, which is about 70 ps at SS.
+
+===================================== ======================================
+path at SS (estimate)                 time left for logic and wire
+===================================== ======================================
+register to SRAM input                1,000 - 70 - 30 - 55 = 845 ps, less
+                                      clock-to-output
+SRAM read to register                 1,000 + 70 - 240 - 30 = 800 ps, less
+                                      setup
+===================================== ======================================
+
+The write side loses the offset and the read side gains it. Both keep wide
+margins, and the read side carries the output selection.
+
+Ejection ready
+~~~~~~~~~~~~~~
+
+``ej_ready`` arrives 550 ps after the clock, which leaves 1,000 - 550 - 30 =
+420 ps to the enable of the ejection output registers before their setup. The
+input buffer, a buffer tree to the 131 enables and the load multiplexers are
+estimated at about 200 ps at SS. The pin, the tree and the registers all sit in
+the east port channel of the center band.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 4:3, taller than wide, and fits the slot between the receive and
+transmit link layers. It is set at RTL freeze from a starting utilization of
+46%, counted as standard cells and SRAMs over the core. The figures below are
+the planned estimate, and the cell area of the first synthesis replaces the
+first line at RTL freeze.
+
+===================================== ==============
+item                                  area
+===================================== ==============
+standard cells (estimate)             8,000 um2
+SRAMs, 10 x 33.25 x 46.8 um           15,560 um2
+cells and SRAMs                       23,560 um2
+core at 46%                           51,200 um2
+===================================== ==============
+
+The core width is sqrt(51,200 x 3/4) = 196 um and its height 4/3 of that,
+261 um.
+
+Bands and columns
+~~~~~~~~~~~~~~~~~
+
+The core is cut into five horizontal bands of 52.2 um. From north to south they
+hold the X slice, the Y slice, the center band, the Z slice and the W slice.
+Data flows west to east inside each band, and each slice band holds the
+receive buffers of its two links.
+
+===================================== ========== ===================================================
+region, west to east                  width      contents
+===================================== ========== ===================================================
+west port channel                     12 um      link and host input registers, credit outputs
+SRAM column A, placed MY, pins east   33.25 um   ``xp``, ``yp``, host, ``zp``, ``wp`` receive SRAMs
+buffer channel                        32 um      pairing, holding, staging and bypass registers,
+                                                 output selection and control of both columns
+SRAM column B, placed R0, pins west   33.25 um   ``xm``, ``ym``, ``zm``, ``wm`` receive SRAMs
+slice area                            73.5 um    allocators, crossbars, credit counters, turn
+                                                 queues at the inner band edge
+east port channel                     12 um      transmit and ejection output registers, credit
+                                                 and ``up`` inputs
+===================================== ========== ===================================================
+
+The widths add up to 196 um, the core width. The slice area was planned at
+about 73 um and takes the half micron left over.
+
+Each SRAM is 46.8 um tall in a 52.2 um band. The 5.4 um between stacked SRAMs
+keeps a halo with a hard placement blockage, so that no short row is left
+without taps.
+
+The buffer channel of a slice band is 32 x 52.2 = 1,670 um2. The registers and
+output selection of its two link buffers need about 630 um2 (38%) before clock
+tree and growth, and its faces carry 1,040 SRAM pins on M4 (520 signal pins a
+SRAM, plus the clocks).
+
+In the center band the host SRAM stands in column A, and the ejection SRAM
+(R0, pins west) stands against the east port channel. The 105.5 um between the
+east face of the host SRAM and the west face of the ejection SRAM form one
+region for the host buffer logic and the turn column. Its widths add up to
+12 + 33.25 + 105.5 + 33.25 + 12 = 196 um.
+
+Turn column and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five turn buffers and their arbiters form a compact column at the die
+center (98 um, 130.5 um). Each turn queue is placed at the west end of its
+slice area, on the band edge nearest the center. The X and W queues are then
+about 80 um from the center vertically and 13 um horizontally, and the Y and Z
+queues about 26 um vertically. Free space is kept beside the turn column for
+the ECO.
+
+The configuration block sits on the south side near the AXI pins. The
+``core_clk`` pin is near the middle of the south edge, and the clock tree is
+rooted at the die center.
+
+Pins
+~~~~
+
+================= ========================================= ========= =====
+edge              ports                                     layers    pins
+================= ========================================= ========= =====
+west              ``rx_<link>_*``, ``inj_*``                M4, M6    1,212
+east              ``tx_<link>_*``, ``ej_*``                 M4, M6    1,212
+south             ``axi_*``, clocks, resets, ``scan_*``     M5        143
+================= ========================================= ========= =====
+
+Each link port has 1 + 128 + 3 + 1 + 2 = 135 bits, and each host port
+1 + 128 + 2 + 1 = 132, so each side edge carries 8 x 135 + 132 = 1,212 pins.
+The south edge carries 106 AXI pins, 4 clock and reset pins, ``scan_en`` and
+two 16-bit scan buses. On the west and east edges each band takes the pins of
+its ports, the links of its dimension in the slice bands and the host port
+in the center band.
+
+The track capacity is taken from the ASAP7 technology LEF (M4 and M5 pitch
+48 nm, M6 pitch 64 nm).
+
+============== =========== ========================= ======================
+edge           length      tracks                    use
+============== =========== ========================= ======================
+west, east     261 um      5,437 on M4, 4,078 on M6  1,212 pins, 13%
+one band       52.2 um     1,087 on M4, 815 on M6    270 pins, 14%
+south          196 um      4,083 on M5               143 pins, 4%
+============== =========== ========================= ======================
+
+Routing over the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs obstruct M1 to M4, so routing crosses them on M5 to M7, and M6 is the
+only horizontal layer among these. A 46.8 um SRAM has 731 M6 tracks over it.
+
+Column A carries the write side of the column B link from its input register in
+the west port channel to the buffer channel, about 135 wires (18%). Column B
+carries only the selected read flits, the four VC lanes of the band's two links
+at 145 wires each, about 580 wires (79%). Carrying all unselected sources
+instead (SRAM word, holding, staging, pairing and bypass, about 1,150 bits a
+link) would need three times the tracks that exist.
+
+The 79% over column B is the tightest routing figure of the floorplan, and the
+placement and global-route run checks it. If it overflows there, the two lanes
+of a link would share one flit bus, which changes the lane contract and gets the
+same review as any change of the architecture.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and power straps run on M8 and M9, with via stacks down
+to the cell rails and to the M4 supply pins of the SRAMs. Static IR drop must
+stay within 2.5% per rail, with each SRAM counted at 3 mW at full rate and the
+cells at the activity of the workload run.
+
+The drop inside the block adds to the drop of the chip grid that feeds its
+straps. We hold the block to half of the limit, 1.25% per rail, and leave the
+other half to the chip grid. There is no figure for the chip grid yet, so we
+start from an even split. The measured figure of the block goes into the
+README, and the chip grid may then use the rest of the 2.5%.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 25% of the cells, for the leakage budget of the chip.
+LVT is unrestricted. Synthesis starts from LVT and RVT cells, and SLVT is kept
+for the credit loop and the ``ej_ready`` enable, should they miss timing.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and
+the reference model by an engineer other than the RTL author. It compares all ports with the reference
+model in each cycle, so latency and arbitration are checked as well as data.
+Each run is selected with ``+test=NAME``.
+
+==================== ============================================================
+run                  what it checks
+==================== ============================================================
+``workload``         saturated traffic that turns at every slice, with credits
+                     and ``ej_ready`` always available. Prints ``FIGURE
+                     min_flits_per_kcycle N``, the fewest flits that any output
+                     port or turn buffer moved in a 1,000-cycle window of steady
+                     traffic, which must be 1,000. Gives the activity for power.
+``latency``          uncontended packets on every path with zero to three turns,
+                     host to link, link to host and own node. Prints ``FIGURE
+                     latency_margin_cycles N``, the smallest budget minus
+                     measured latency, which must be 0 or more.
+``core_reset``       core reset alone in mid-traffic, with the link partners
+                     taking the links down and up. No overrun, discarded flits
+                     accounted, every link recovered.
+``cfg_reset``        configuration reset alone in mid-traffic. Every packet
+                     delivered to the right port, routing registers unchanged.
+``link_updown``      each receive and transmit link down and up inside a packet.
+                     Filler completion, error count and credit advertisement.
+``protocol_errors``  every error class of the interface note and its counter.
+``backpressure``     random credit return and random ``ej_ready``. No loss, no
+                     duplication, order kept.
+``axi``              every register, response, strobe and the write-before-read
+                     rule.
+``dr3_odd_vc``       odd-length packets alternating between VCs under backlog at
+                     full rate. No loss, order kept, one flit a cycle.
+``dr1_turns``        back-to-back 17-flit packets through each turn at one flit
+                     a cycle.
+``reset_ready``      each reset asserted while a transfer is offered on its
+                     ports, and an access in the first cycle after each reset.
+==================== ============================================================
+
+Sign-off runs the testbench on the RTL and on the netlists, with mutants from
+the first passing testbench and coverage from RTL freeze on. A surviving mutant
+leads to a better test. The receive buffer also has a unit bench,
+which runs the pattern of ``dr3_odd_vc`` at the buffer ports.
+
+Short project scripts cover what the sign-off command does not. A scan shift
+simulation of the stitched netlist passes a pattern through each chain. A
+short four-state simulation checks that no control output is unknown after
+reset. Flat timing across a hierarchy does not apply, since the block is flat.
+A floorplan check holds the placed design to its utilization, keep-outs, pin
+sides, SRAM orientations, chains and routing layers.
+
+Model checks
+~~~~~~~~~~~~
+
+The link credit protocol and the turn-buffer loop are model-checked in Murphi
+before their RTL is written, at the smallest size at which requests collide.
+They run under ``make model`` outside CI.
+
+* The link model runs the credit protocol around one ring of four routers in
+  the plus direction, with two VCs of two entries and packets of one and two
+  flits, and lets links fail and routers reset at any step. A message that a
+  state does not expect is an error. It checks that no VC overflows, that each
+  flit is delivered in order or accounted as discarded, and that the links
+  recover.
+* The turn-buffer model follows the loop cycle by cycle with two queue heads
+  (one of them the injection source), one consumer with its registered pop, and
+  depths 3 and 4 with the reserve on and off. It checks the free count, that
+  packets do not interleave, order, and deadlock.
+
+Every counterexample becomes a testbench run.
+
+Equivalence and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI runs the sign-off command on the lock, design and bench checks, the flow
+through global placement, and the early check of the placed design, and then
+proves the netlist of that flow equal to the RTL by equivalence checking, with
+``scan_en`` held low. ``make signoff`` rebuilds both revisions from a clean
+checkout to GDS and runs the full sign-off. The block is signed off when both
+levels pass there and the project scripts pass.
+
+The injection reserve ECO
+-------------------------
+
+The ECO lets an injected flit enter turn buffer X, Y, Z or W only while two or
+more of its entries are free, which keeps the last entry for network traffic.
+An AXI4-Lite bit at ``INJ_RESERVE`` enables the rule and resets to 1. The rule
+waits for congestion runs at system level, so the base ships without it and
+both revisions are delivered.
+
+The base reserves the register address and answers a read with 0. The address
+decode and the response logic are then the same in both revisions, and the ECO
+only adds the bit. It adds one ``core_clk`` flop, reset by ``core_rst_n`` like
+the other routing registers, and a few gates at the injection requests of turn
+buffers X to W.
+
+The ECO lands inside the credit loop, on a routed base that is frozen. The clock
+tree and the SRAMs stay in place, and at most 300 cells are added or moved. The
+new flop joins an existing clock leaf and an existing scan chain. The base
+therefore keeps free space beside the turn column and timing margin on the
+injection request paths of the four turn buffers. We plan at least 50 ps of
+setup slack at SS there, about the delay of the compare and gate that the ECO
+adds.
+
+The frozen base keeps its RTL and scripts, so that the build still recreates its
+database. The ECO is a script on the routed base, and its RTL and test changes
+are a patch in ``eco/`` that the build applies to a copy.
+
+With ``TURN_DEPTH`` of at least 4, injection keeps one flit a cycle with the
+reserve on (see Turn buffer depth). The ECO revision has a separate sign-off
+configuration with the same limits, a table of what stays frozen and targets of
+its own, and the workload runs in it with the reserve on.

@@ -1,0 +1,28 @@
+include = "signoff/rtr_core.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtr_core/synth.v"
+def = "build/rtr_core/final.def"
+gds = "build/rtr_core/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_core_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
