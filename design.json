@@ -6,6 +6,7 @@
     "rtl/rtr_clock_gate.sv",
     "rtl/rtr_sram.sv",
     "rtl/rtr_reset_sync.sv",
+    "rtl/rtr_flit_queue.sv",
     "rtl/rtr_rx_buffer.sv",
     "rtl/rtr_host_buffer.sv",
     "rtl/rtr_ej_buffer.sv",
@@ -19,24 +20,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtr_tb",
-    "files": ["tb/rtr_tb.sv"],
+    "files": [
+      "tb/rtr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rtr_ref_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/rtr_core_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/rtr_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
