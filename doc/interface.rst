@@ -16,8 +16,11 @@ direction and ``rx_xm`` packets that travel in the plus direction.
 Ports
 -----
 
-All port bits are sampled or driven by a register next to the pin, except
-``ej_ready`` (see `Ejection port`_).
+All port bits are sampled or driven by a register next to the pin, with three
+exceptions. ``ej_ready`` drives the load enable of the ejection output
+registers (see `Ejection port`_), and ``axi_bready`` and ``axi_rready`` clear
+``axi_bvalid`` and ``axi_rvalid`` directly, because an AXI valid must fall in
+the cycle after its handshake. Each also has its own port register.
 
 ======================== ===== ======= ==========================================
 port                     dir   width   meaning
@@ -269,8 +272,9 @@ ready outputs high again                 after edge ``m + 3``, so the first tran
                                          can be at ``m + 4``
 ======================================== =========================================
 
-A reset pulse must last at least two cycles of its domain's clock with the
-clock running.
+A reset pin must be sampled low at two or more consecutive rising edges of its
+clock. With a single low sample ``m = k + 1``, and a transfer offered right after
+the pin rises could be taken at ``k + 2`` and then discarded.
 
 A core reset discards every packet inside the router, clears the credit
 counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS`` and the routing
@@ -344,7 +348,38 @@ moves under traffic. A core reset clears that state.
 A write is applied in the core domain, and a read samples it, within 6
 ``core_clk`` cycles of the AXI handshake. Of a write and a read to one address,
 the one handled first is seen first, and the write goes first when both are
-ready together.
+ready together. A read taken while a write still lacks its address or its data
+goes first.
+
+Let ``h`` be the ``core_clk`` edge of a transaction's last handshake.
+
+* The core side takes the access at ``h + 3``, or at ``h + 5`` for a read that
+  was ready in the same cycle as a write. A read samples at that edge, and a
+  write takes effect at the next one.
+* An event at the edge where a write takes effect is added to the written
+  value. An event one or two edges earlier is overwritten.
+* No address or data beat is taken while a transaction is executing or its
+  response is waiting. While the slave is idle a beat is taken within two
+  ``cfg_clk`` cycles.
+
+Resets and the configuration interface
+--------------------------------------
+
+With ``k`` and ``m`` as in the reset table:
+
+* **Core reset alone.** An access at 0x010 or above that is taken at an edge
+  where the core logic is cleared (``k + 3`` to ``m + 2``) gets ``SLVERR``. A
+  write taken at ``k + 2`` gets ``OKAY`` and is then cleared at ``k + 3``. A
+  write taken at ``m + 3`` is applied. An event at ``m + 3`` counts and one at
+  ``m + 2`` does not. The AXI side never waits on the core, so every accepted
+  transaction gets exactly one response. ``STATUS`` bit 0 is sampled when the
+  read is answered.
+* **Configuration reset alone.** A write whose last handshake is at ``k`` or
+  earlier is applied, though its response may be lost. A write completed at
+  ``k + 1`` or ``k + 2``, or with only its address or its data taken, is
+  discarded. No response from before the reset appears after ``k + 3``, and no
+  transaction is applied twice. Routing registers and counters keep their
+  values and counting goes on.
 
 Scan
 ----
