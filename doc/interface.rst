@@ -107,8 +107,8 @@ Routing is dimension order X, Y, Z, W. For each dimension the router computes
 the distance ``delta = (dest - coord) mod size``, from the ``COORD`` and
 ``RING_SIZE`` registers. A dimension with ``delta = 0`` is done. Otherwise the
 packet moves in the plus direction when ``2 * delta <= size`` and in the minus
-direction otherwise, so a tie goes plus. A destination coordinate must be below
-the ring size. Other values route somewhere without loss, but not to a defined
+direction otherwise, so a tie goes plus. A destination coordinate and the dateline
+position must be below the ring size. Other values route somewhere without loss, but not to a defined
 port.
 
 * A packet that arrives on a link of dimension ``d`` continues on the link of

@@ -101,6 +101,24 @@ Ejection buffer
 ``ej_flit``, ``ej_type``, ``ej_ready``). ``ej_ready`` drives the load enable of
 the output registers directly. Its event is ``event_flit`` (a transfer).
 
+Flit queue
+----------
+
+``rtr_flit_queue`` holds the SRAM schedule for one or two VCs and serves all
+three buffer kinds. Each VC has two pairing registers and two holding words.
+Reads come every second cycle and their data lands one cycle later, and the
+SRAM's read data is valid only in the cycle after a read, so a single holding
+flit cannot keep a lane moving when its pops stall and resume. The second
+pairing register lets the late ``pop`` act only as a load enable, so it never
+reaches the SRAM pins. Head and tail are not stored. Each lane derives them
+again from the length field.
+
+The lane contract holds exactly while one VC of a buffer is popped, with or
+without stalls. When both VCs are popped in turn, a lane can miss a cycle
+(about 25 times in 40,000 flits in the unit bench) while the buffer as a whole
+never stalls. A third holding word a VC would make it exact at 512 more flops
+a link buffer.
+
 Slice
 -----
 
@@ -109,8 +127,11 @@ Slice
 minus) and the lane of turn buffer ``DIM``. Its outputs are the transmit port of
 the ``p`` link, the transmit port of the ``m`` link and its turn queue. The
 link transmit ports (``tx_valid``, ``tx_flit``, ``tx_side``, ``tx_credit``,
-``tx_up``) are registered at the pin. It takes ``coord``, ``ring_size`` and
-``dateline`` for the VC choice, and gives ``event_flit`` for each link.
+``tx_up``) are registered at the pin. It takes its own dimension's 8-bit fields of
+``coord``, ``ring_size`` and ``dateline`` for the VC choice, and gives
+``event_flit`` for each link. The register that holds which turn buffer the
+host lane's packet is using sits in ``rtr_core``, because the lane's route is
+valid only with the head.
 
 Turn queue and turn buffer
 --------------------------
