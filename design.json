@@ -57,7 +57,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rtr_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.tcl",

@@ -1,0 +1,119 @@
+SHELL = /bin/bash
+
+include tools/tools.mk
+
+TOP = rtr_core
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR ?= build/$(TOP)
+PYTHON ?= python3
+OPENROAD ?= openroad
+CONVERT ?= convert
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+design = $(shell $(PYTHON) -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
+RTL ?= $(call design,["files"])
+BENCH_TOP = $(call design,["bench"]["top"])
+BENCH_FILES = $(call design,["bench"]["files"])
+BENCH_ARGS = $(firstword $(call design,["bench"]["plusargs"]))
+SDC = $(wildcard constraints/*.sdc)
+SYNTH_SDC = constraints/rtr_core_func.sdc constraints/rtr_core_common.sdc
+FLOW = flow/config.tcl flow/common.tcl $(SDC)
+LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: all synth floorplan scan global place report picture check-floorplan early equiv bench model ci ci-bench FORCE
+all: report
+
+# CONTENT HASHES
+# Each stage depends on the hashes of its inputs, which change only with their content, so a stage is
+# redone when an input changes and not when it is merely touched or rebuilt alike.
+HASH = $(BUILD_DIR)/hash
+hashed = $(addprefix $(HASH)/,$(addsuffix .sha,$(1)))
+
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+FORCE:
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(call hashed,design.json $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) flow/config.tcl)
+	@mkdir -p $(BUILD_DIR)
+	rm -rf $(BUILD_DIR)/stages
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR) constraints/rtr_core_func.sdc $(RTL) > $(BUILD_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	@grep -A6 "^cells" $(BUILD_DIR)/synth.log
+
+# LAYOUT
+# Each stage writes a database and a DEF, and starts from the one before it.
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+scan: $(BUILD_DIR)/2_scan.odb
+global: $(BUILD_DIR)/3_global.odb
+place: $(BUILD_DIR)/4_placed.odb
+
+define run_stage
+$(PNR) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { grep -i "error" $(BUILD_DIR)/$(1).log | tail -20; exit 1; }
+endef
+
+$(BUILD_DIR)/1_floorplan.odb: $(call hashed,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW))
+	$(call run_stage,floorplan)
+
+$(BUILD_DIR)/2_scan.odb: $(call hashed,$(BUILD_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/scan.tcl $(FLOW))
+	$(call run_stage,scan_swap)
+
+$(BUILD_DIR)/3_global.odb: $(call hashed,$(BUILD_DIR)/2_scan.odb flow/place_global.tcl flow/scan.tcl $(FLOW))
+	$(call run_stage,place_global)
+
+$(BUILD_DIR)/4_placed.odb: $(call hashed,$(BUILD_DIR)/3_global.odb flow/place_detail.tcl $(FLOW))
+	$(call run_stage,place_detail)
+
+# REPORTS
+report: $(BUILD_DIR)/reports/summary.rpt
+
+$(BUILD_DIR)/reports/summary.rpt: $(call hashed,$(BUILD_DIR)/4_placed.odb flow/report.tcl $(FLOW))
+	$(call run_stage,report)
+	@cat $@
+
+picture: $(BUILD_DIR)/placed.png
+
+# The cells show only at 0.25 um a pixel, so the image is drawn there and then shrunk.
+$(BUILD_DIR)/placed.png: $(call hashed,$(BUILD_DIR)/4_placed.odb flow/picture.tcl flow/config.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_placed.def PICTURE_PNG=$(BUILD_DIR)/placed_full.png \
+	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	$(CONVERT) $(BUILD_DIR)/placed_full.png -resize 60% -colors 16 $@
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/4_placed.odb
+	CHECK_DEF=$(BUILD_DIR)/4_placed.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v "^\[INFO\|^OpenROAD\|^Features\|icense"; exit $${PIPESTATUS[0]}
+
+early: $(BUILD_DIR)/4_placed.odb
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/4_placed.def --out build/flow/early
+
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_NETLIST = $(BUILD_DIR)/4_placed_logic.v
+EQUIV_STAGES = $(BUILD_DIR)/stages
+EQUIV_LIBS = $(LIBS)
+
+equiv: $(BUILD_DIR)/4_placed.odb
+	$(run_equiv)
+
+# SIMULATION AND MODELS
+bench:
+	$(SIM) --top $(BENCH_TOP) $(RTL) $(wildcard models/*.sv) $(BENCH_FILES) $(BENCH_ARGS)
+
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# Every check runs even when an earlier one fails, so that one landing shows all that it breaks.
+ci:
+	$(MAKE) -k ci-bench equiv early check-floorplan
+
+ci-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/flow/bench
