@@ -141,7 +141,8 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
   ``rx_<link>_credit[vc]`` high for one cycle. At most one credit a VC leaves in
   a cycle. After a core reset, and whenever ``rx_<link>_up`` rises, the router
   advertises every free entry of each VC (64 for an empty buffer), one a VC a
-  cycle, starting within 4 cycles. After that one credit is returned for each
+  cycle, starting within 4 cycles of the later of ``rx_<link>_up`` rising and
+  the last filler of a cut-off packet being written. After that one credit is returned for each
   flit that leaves the buffer, after at most 4 cycles. While ``rx_<link>_up``
   is low or the core is in reset, ``rx_<link>_valid`` is ignored and no credit
   is returned. Entries that are freed meanwhile are advertised once the link is
@@ -156,9 +157,13 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
   are out of reset. The credit recovery after a lone core reset rests on this.
 * **Link down.** When ``rx_<link>_up`` falls inside a packet, the router
   completes the packet with filler flits (all data bits zero) up to its length,
-  and counts one error. When ``tx_<link>_up`` falls inside a packet, the rest
-  of that packet is discarded at the router, and the link's next packet waits
-  for credits after ``tx_<link>_up`` rises.
+  and counts one error. When ``tx_<link>_up`` falls inside a packet, the
+  output is released at once and the input VC that fed the packet drops its
+  remaining flits, fillers included, as they arrive, returning a credit for
+  each. The link's next packet waits for credits after ``tx_<link>_up`` rises.
+  A packet lost whole on a failing link, whose head never reached the
+  receiver, is counted nowhere. Fillers take buffer entries and are forwarded
+  like other flits, on the head's VC and route.
 
 Protocol errors on a receive link each add one to that link's ``RX_ERRORS``
 counter, at most one a cycle:

@@ -555,21 +555,72 @@ Model checks
 ~~~~~~~~~~~~
 
 The link credit protocol and the turn-buffer loop are model-checked in Murphi
-before their RTL is written, at the smallest size at which requests collide.
-They run under ``make model`` outside CI.
+(``model/``) at the smallest size at which requests collide. ``make model`` runs
+both outside CI, in under five minutes each on two threads.
 
-* The link model runs the credit protocol around one ring of four routers in
-  the plus direction, with two VCs of two entries and packets of one and two
-  flits, and lets links fail and routers reset at any step. A message that a
-  state does not expect is an error. It checks that no VC overflows, that each
-  flit is delivered in order or accounted as discarded, and that the links
-  recover.
-* The turn-buffer model follows the loop cycle by cycle with two queue heads
-  (one of them the injection source), one consumer with its registered pop, and
-  depths 3 and 4 with the reserve on and off. It checks the free count, that
-  packets do not interleave, order, and deadlock.
+=================== ========== ======= ============================================
+model               states     time    scope
+=================== ========== ======= ============================================
+``link_credit.m``   839,053    107 s   three routers on one ring, plus direction,
+                                       two dateline VCs of two entries, packets of
+                                       one and two flits over one or two hops,
+                                       cut-through allocation, fillers, sender
+                                       discard, link failure with separate
+                                       ``tx_up`` and ``rx_up`` edges, router reset
+``turn_loop.m``     1,441,209  130 s   one turn buffer of depth 3 or 4, with and
+                                       without the reserve, the injection source
+                                       and two two-entry turn queues, a consumer
+                                       that stalls at random, its pop one cycle
+                                       late
+=================== ========== ======= ============================================
 
-Every counterexample becomes a testbench run.
+The link model checks that credits, flits in flight, occupied entries and
+pending fillers never exceed a buffer, that credits are exact while a link is
+up, that every flit of an undamaged packet is delivered once and in order, and
+that after the faults stop every packet is delivered or counted as discarded
+and every counter returns to full. The turn model checks the buffer, the free
+count and the queues for overflow and underflow, packet interleaving, loss and
+order, a bounded wait for each network source, and that a consumer that never
+stalls sees no missed cycle.
+
+Both pass, and each of eleven broken variants (no credit check, advertising
+before the fillers are in, no dateline switch, no sender discard, no fillers, a
+grant without the free check, a grant hiding a late pop, no packet lock, fixed
+priority, a pop counted in its own cycle) is caught. The results that the
+design rests on are:
+
+* With a consumer that never stalls, the free count never falls below
+  ``TURN_DEPTH - 2``, and an entry granted in cycle ``t`` is granted again at
+  ``t + 3`` at the earliest. Depth 4 carries one flit a cycle with or without
+  the reserve. Depth 3 with the reserve writes an injected flit at most two
+  cycles in three, so injection runs at two thirds (the DR-8 bound).
+* The free count follows ``free(t+1) = free(t) - grant(t) + pop_late(t)``, and
+  the grant reads only the register.
+* Free entries are advertised at the later of ``rx_up`` rising and the last
+  filler being written. Fillers take entries and return credits when they
+  leave. A flit that leaves before the advertisement returns no credit of its
+  own, because the advertisement counts its entry as free.
+* When ``tx_up`` falls inside a packet, the counters are cleared and the output
+  is released at once. The input VC that fed the packet drops its remaining
+  flits, fillers included, as they arrive, and returns a credit for each.
+* Under the reserve, the injection source takes part in the round-robin only
+  while two entries are free and is otherwise skipped. Network sources then
+  wait for at most two packets, but injection has no bound while the network
+  sources keep one entry free (reached at depth 4 only with consumer stalls).
+
+The models leave out the minus direction and shortest-path routing, real buffer
+sizes and 17-flit packets, the SRAM schedule and bypass, credit messages in
+flight (credits return at once, which adds no behaviour as long as the link
+layer drops credits in flight on a failure), resets that last several cycles,
+faulty senders, register writes under traffic, four-source turn buffers and
+depths 5 and 6. Liveness is checked in the link model only. The link layer
+must deliver no flit or credit from before a failure once either end's ``up``
+has risen again, lower ``up`` at both ends before either sees it rise, and
+raise the sender's ``tx_up`` no later than the receiver's ``rx_up``.
+
+No model run gave a counterexample. The broken variants give six bench
+scenarios, listed with the bench runs that hold them in the verification plan
+of the testbench.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
