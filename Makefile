@@ -1,6 +1,10 @@
 SHELL = /bin/bash
 
 include tools/tools.mk
+include tests/checks.mk
+include tests/unit/Makefile.buffers
+include tests/unit/Makefile.switch
+include tests/unit/Makefile.cfg
 
 TOP = rtr_core
 FLOW_HOME ?= /opt/orfs/flow
@@ -109,6 +113,9 @@ bench:
 
 model:
 	$(MAKE) -C model
+
+# Unit benches of the buffers, the switch and the configuration unit
+unit: buffers-check switch-check cfg-check
 
 # CONTINUOUS INTEGRATION
 # Every check runs even when an earlier one fails, so that one landing shows all that it breaks.

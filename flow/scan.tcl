@@ -164,7 +164,7 @@ proc stitch_chain {index insts} {
   set old [$port getNet]
   $port disconnect
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$index]
-  set output [odb::dbNet_create $block scan_out_gate_$index]
+  set output [odb::dbNet_create $block scan_out_net_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   [$gate findITerm Y] connect $output

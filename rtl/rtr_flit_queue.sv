@@ -349,9 +349,18 @@ module rtr_flit_queue
 
     always_ff @(posedge lane_clk) begin
       lane_flit_stored   <= candidate_flit;
-      lane_head_stored   <= candidate_head;
-      lane_tail_stored   <= candidate_tail;
       lane_length_stored <= candidate_length;
+    end
+
+    // The type bits reach the ejection port, so they are known from reset on.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_head_stored <= 1'b0;
+        lane_tail_stored <= 1'b0;
+      end else if (take) begin
+        lane_head_stored <= candidate_head;
+        lane_tail_stored <= candidate_tail;
+      end
     end
 
     always_ff @(posedge first_clk) begin
