@@ -46,13 +46,28 @@
   "bench": {
     "top": "rtr_tb",
     "files": [
+      "tb/rtr_ref_model.sv",
+      "tb/rtr_tb_env.sv",
+      "tb/rtr_tb_link.sv",
+      "tb/rtr_tb_host.sv",
+      "tb/rtr_tb_axi.sv",
       "tb/rtr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=link_down",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=odd_lengths",
+      "+test=turns",
+      "+test=ready_reset"
     ]
   },
   "spec": "doc/spec.rst",
