@@ -25,7 +25,7 @@ specification carries the fix of every finding below.
        trip is two cycles. The one-cycle loop runs from the queue head to the
        turn buffer and back, and the flit crosses in the cycle of its grant.
      - ``+test=workload`` (``min_flits_per_kcycle`` over every output and turn
-       buffer), ``+test=dr1_turns``
+       buffer), ``+test=turns``
    * - DR-2
      - A packet with one turn counted nine stages against a budget of eight,
        and the row for a further turn left a stage out.
@@ -42,7 +42,7 @@ specification carries the fix of every finding below.
      - high
      - One write staging word per buffer, shared by both VCs, with the fixed
        write and read schedule kept.
-     - ``+test=dr3_odd_vc``, the receive buffer unit bench
+     - ``+test=odd_lengths``, the receive buffer unit bench
    * - DR-4
      - With ``ej_ready`` registered at the pin, the ejection buffer learns of a
        transfer a cycle late and loads a new flit only every second cycle.
@@ -61,7 +61,7 @@ specification carries the fix of every finding below.
        counters are zero after a reset and while the link is down. Each link
        has ``up`` inputs, and a packet cut off by a link going down is
        completed with filler flits and counted.
-     - ``+test=core_reset``, ``+test=link_updown``, the link credit model check
+     - ``+test=core_reset``, ``+test=link_down``, the link credit model check
    * - DR-6
      - ``inj_ready`` and the AXI ready outputs were still high at the first edge
        at which the reset acted, so a flit or an AXI write was accepted and then
@@ -70,7 +70,7 @@ specification carries the fix of every finding below.
      - Ready outputs fall one cycle before the logic behind them enters reset
        and rise only after it has left. ``cfg_rst_n`` is also the interface
        reset of the AXI master.
-     - ``+test=reset_ready``
+     - ``+test=ready_reset``
    * - DR-7
      - A lone configuration reset returned the coordinates to their reset
        values under traffic. Packets were ejected at the wrong node or bounced
@@ -120,3 +120,21 @@ specification carries the fix of every finding below.
      - 520 signal pins and a clock, which sets the 1,040 pins on each buffer
        channel.
      - the placement and global-route run record in ``runs/``
+   * - L-1
+     - Found by the bench after the plan's buffer was built. Odd-length
+       packets alternate VCs toward one output under backlog. At a VC switch
+       the new VC had one holding word left and its next read two cycles away,
+       so ``tx_xm`` idled inside a packet (1,495 flits in 1,500 cycles).
+     - high
+     - Three holding words a VC in a two-VC queue, since the late ``pop``
+       cannot steer the read slot (4,128 flops).
+     - ``+test=odd_lengths``, the ``switch`` case of the receive buffer unit
+       bench
+   * - L-2
+     - The first synthesis gave about 76,000 cells against the plan's 50,000,
+       and 83,000 with the fix above, most of it in the link buffers' queues
+       and lanes.
+     - medium
+     - None in this revision: the flops serve the one-flit-a-cycle lanes. The
+       outline is set from the synthesized area at 46%.
+     - run 001 and the synthesis count at RTL freeze

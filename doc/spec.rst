@@ -60,8 +60,8 @@ word written and one word read in alternate cycles carry one flit a cycle in and
 one flit a cycle out. Only flit data is stored. The VC is given by the SRAM
 half, and the head and tail bits are regenerated from the length field.
 
-Each VC has a pairing register, which keeps a flit until its partner arrives,
-and a holding register, which keeps the second flit of a word that was read. A
+Each VC has pairing registers, which keep a flit until its partner arrives,
+and holding words, which keep words that were read until their flits leave. A
 pair can complete in a read cycle, after an odd-length packet on the other VC
 or after a gap on the link. It then waits in a write staging word, shared by
 both VCs, until the next write cycle.
@@ -73,7 +73,17 @@ while at least floor(n/2) write cycles pass, and completed pairs never lead the
 write cycles by more than one.
 
 The read side serves each VC from its oldest flit. In order of age these are
-the holding register, the SRAM, the staging word and the pairing register. A
+the holding words, the SRAM, the staging word and the pairing registers.
+
+The pop of a lane arrives late in the cycle, after arbitration, so it can only
+enable loads. A read slot is therefore given to a VC before that cycle's pops
+are known, and the SRAM's read data is valid only in the cycle after the read.
+With two VCs this takes three holding words a VC. With two, a switch between
+VCs at a packet boundary can find the new VC with one word left and its next
+read two cycles away, and its lane misses a cycle (the DR-3 run found exactly
+this, see the review table). A single-VC queue needs two. Each VC also has two
+pairing registers, so that the pair's destination is chosen a cycle after the
+pop instead of in its cycle. A
 flit goes from the input register straight to the VC lane (the bypass) when its
 VC holds nothing older, and the uncontended latency is set by that path. A lone
 tail flit can be read from the pairing register. It does not wait for a partner,

@@ -105,19 +105,14 @@ Flit queue
 ----------
 
 ``rtr_flit_queue`` holds the SRAM schedule for one or two VCs and serves all
-three buffer kinds. Each VC has two pairing registers and two holding words.
-Reads come every second cycle and their data lands one cycle later, and the
-SRAM's read data is valid only in the cycle after a read, so a single holding
-flit cannot keep a lane moving when its pops stall and resume. The second
-pairing register lets the late ``pop`` act only as a load enable, so it never
-reaches the SRAM pins. Head and tail are not stored. Each lane derives them
-again from the length field.
-
-The lane contract holds exactly while one VC of a buffer is popped, with or
-without stalls. When both VCs are popped in turn, a lane can miss a cycle
-(about 25 times in 40,000 flits in the unit bench) while the buffer as a whole
-never stalls. A third holding word a VC would make it exact at 512 more flops
-a link buffer.
+three buffer kinds. Each VC has two pairing registers and a ring of holding
+words, three for a two-VC queue and two for a one-VC queue. A read slot is
+given before that cycle's pops are known, and the SRAM's read data is valid only
+in the cycle after a read, so two holding words a VC leave pop sequences that
+empty a lane whichever VC is read. A third word a VC keeps both lanes full under
+any pattern of one pop a cycle. The second pairing register lets the late
+``pop`` act only as a load enable, so it never reaches the SRAM pins. Head and
+tail are not stored. Each lane derives them again from the length field.
 
 Slice
 -----

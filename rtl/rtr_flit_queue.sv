@@ -28,8 +28,10 @@ module rtr_flit_queue
   localparam int WORDS        = 64 / VCS;
   localparam int POINTER_BITS = $clog2(WORDS);
   // Reads come every other cycle and land a cycle later, so a lane popped every cycle from the SRAM
-  // needs two holding words. One word loses about a fifth of the cycles.
-  localparam int HOLD_WORDS   = 2;
+  // needs two holding words. With two VCs a read is chosen before the pops of its own cycle are
+  // known, and some pop sequences then empty a lane whichever VC is read, so each VC has a third.
+  localparam int HOLD_WORDS   = VCS == 2 ? 3 : 2;
+  localparam int INDEX_BITS   = $clog2(HOLD_WORDS);
   localparam int WORD_BITS    = 2 * FLIT_BITS;
 
   // SHARED STATE
@@ -50,7 +52,7 @@ module rtr_flit_queue
   logic [VCS-1:0][FLIT_BITS-1:0]           second_flit;
   logic [VCS-1:0][HOLD_WORDS-1:0][WORD_BITS-1:0] hold_word;
   logic [VCS-1:0][HOLD_WORDS-1:0]          hold_low_used;
-  logic [VCS-1:0]                          hold_head;
+  logic [VCS-1:0][INDEX_BITS-1:0]          hold_head;
   logic [VCS-1:0][1:0]                     hold_count;
   logic [VCS-1:0][POINTER_BITS-1:0]        write_pointer;
   logic [VCS-1:0][POINTER_BITS-1:0]        read_pointer;
@@ -223,8 +225,12 @@ module rtr_flit_queue
     logic                 push;
     logic                 push_low_used;
     logic                 release_head;
-    logic                 tail_index;
     logic [WORD_BITS-1:0] push_word;
+    logic [2:0]           tail_sum;
+    logic [INDEX_BITS-1:0] tail_index;
+    logic [INDEX_BITS-1:0] head_after;
+    logic [HOLD_WORDS-1:0] head_select;
+    logic [HOLD_WORDS-1:0] tail_select;
 
     // OLDEST FLIT OUTSIDE THE LANE
     // Age order is holding words, the read in flight, SRAM and staging, then the pairing registers
@@ -233,8 +239,26 @@ module rtr_flit_queue
     assign read_here[vc] = read_pending && read_vc == 1'(vc);
     assign hold_empty    = hold_count[vc] == 2'd0;
     assign hold_room     = hold_count[vc] < 2'(HOLD_WORDS);
-    assign head_word     = hold_word[vc][hold_head[vc]];
-    assign head_low_used = hold_low_used[vc][hold_head[vc]];
+
+    // The ring's head and tail are decoded to one-hot selects, so that no read passes the last of
+    // three entries.
+    assign tail_sum   = 3'(hold_head[vc]) + 3'(hold_count[vc]);
+    assign tail_index = INDEX_BITS'(tail_sum >= 3'(HOLD_WORDS) ? tail_sum - 3'(HOLD_WORDS) : tail_sum);
+    assign head_after = hold_head[vc] == INDEX_BITS'(HOLD_WORDS - 1) ? '0 : hold_head[vc] + 1'b1;
+
+    for (genvar entry = 0; entry < HOLD_WORDS; entry++) begin : gen_select
+      assign head_select[entry] = hold_head[vc] == INDEX_BITS'(entry);
+      assign tail_select[entry] = tail_index == INDEX_BITS'(entry);
+    end
+
+    always_comb begin
+      head_word     = '0;
+      head_low_used = 1'b0;
+      for (int entry = 0; entry < HOLD_WORDS; entry++) begin
+        head_word     = head_word | ({WORD_BITS{head_select[entry]}} & hold_word[vc][entry]);
+        head_low_used = head_low_used | (head_select[entry] & hold_low_used[vc][entry]);
+      end
+    end
 
     assign from_hold  = !hold_empty;
     assign from_read  = hold_empty && read_here[vc];
@@ -295,7 +319,6 @@ module rtr_flit_queue
     assign push_word     = read_here[vc] ? read_data : {second_flit[vc], first_flit[vc]};
     assign push_low_used = take && (from_read || from_first);
     assign release_head  = take && from_hold && head_low_used;
-    assign tail_index    = hold_head[vc] ^ hold_count[vc][0];
 
     assign read_eligible[vc] = sram_words[vc] != '0 && hold_room;
 
@@ -384,7 +407,7 @@ module rtr_flit_queue
 
       rtr_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (push && tail_index == 1'(entry)),
+        .enable      (push && tail_select[entry]),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
       );
@@ -402,7 +425,7 @@ module rtr_flit_queue
         first_valid[vc]   <= 1'b0;
         second_valid[vc]  <= 1'b0;
         hold_low_used[vc] <= '0;
-        hold_head[vc]     <= 1'b0;
+        hold_head[vc]     <= '0;
         hold_count[vc]    <= 2'd0;
         write_pointer[vc] <= '0;
         read_pointer[vc]  <= '0;
@@ -437,14 +460,16 @@ module rtr_flit_queue
         end
 
         // HOLDING WORDS
-        if (push) begin
-          hold_low_used[vc][tail_index] <= push_low_used;
-        end
-        if (take && from_hold && !head_low_used) begin
-          hold_low_used[vc][hold_head[vc]] <= 1'b1;
+        for (int entry = 0; entry < HOLD_WORDS; entry++) begin
+          if (push && tail_select[entry]) begin
+            hold_low_used[vc][entry] <= push_low_used;
+          end
+          if (take && from_hold && !head_low_used && head_select[entry]) begin
+            hold_low_used[vc][entry] <= 1'b1;
+          end
         end
         if (release_head) begin
-          hold_head[vc] <= !hold_head[vc];
+          hold_head[vc] <= head_after;
         end
         hold_count[vc] <= hold_count[vc] + 2'(push) - 2'(release_head);
 

@@ -130,6 +130,8 @@ module rtr_rx_buffer_tb;
   int           gap_percent = 0;
   int           odd_only = 0;
   int           vc_choice = -1;         // -1: random
+  bit           alternate = 1'b0;       // packets take VC0 and VC1 in turn
+  int           next_vc = 0;
   bit           sending = 1'b1;
   bit           ignore_credits = 1'b0;
   int           error_percent = 0;
@@ -224,6 +226,10 @@ module rtr_rx_buffer_tb;
         return;
       end
       packet_vc     = vc_choice >= 0 ? vc_choice : int'($urandom_range(1));
+      if (alternate) begin
+        packet_vc = next_vc;
+        next_vc   = 1 - next_vc;
+      end
       packet_length = int'($urandom_range(MAX_LENGTH - 1)) + 1;
       if (odd_only != 0) begin
         packet_length = packet_length | 1;
@@ -273,12 +279,22 @@ module rtr_rx_buffer_tb;
   // CONSUMER
   // It pops at most one lane a cycle, as the slice does.
   int pop_percent = 100;
-  int pop_mode = 0;                     // 0: random lane, 1: VC0 first
+  int pop_mode = 0;                     // 0: random lane, 1: VC0 first, 2: whole packets from each VC in turn
+  int packet_pop_vc = 0;
 
   task automatic drive_pops();
     int choice;
     lane_pop = '0;
     if ($urandom_range(99) >= pop_percent) begin
+      return;
+    end
+    if (pop_mode == 2) begin
+      if (lane_valid[packet_pop_vc]) begin
+        lane_pop[packet_pop_vc] = 1'b1;
+        if (lane_tail[packet_pop_vc]) begin
+          packet_pop_vc = 1 - packet_pop_vc;
+        end
+      end
       return;
     end
     if (pop_mode == 1) begin
@@ -517,6 +533,34 @@ module rtr_rx_buffer_tb;
       end
       $display("backlog: %0d stalls of the whole buffer in %0d flits", stalls - first_stalls, checked - first_checked);
       report("backlog");
+    end
+
+    // VC SWITCHES UNDER BACKLOG
+    // Odd-length packets alternate between the VCs at full rate. They are popped whole, each VC in
+    // turn, and then one lane at random every cycle. Neither lane may miss a cycle.
+    if (test == "all" || test == "switch") begin
+      strict_lanes = 1'b1;
+      odd_only = 1;
+      alternate = 1'b1;
+      gap_percent = 0;
+      for (int round = 0; round < 10; round++) begin
+        pop_mode = 0;
+        pop_percent = 0;
+        wait_cycles(150);
+        pop_mode = 2;
+        pop_percent = 100;
+        wait_cycles(600);
+        pop_mode = 0;
+        wait_cycles(400);
+        pop_percent = 80;
+        wait_cycles(200);
+      end
+      pop_mode = 0;
+      odd_only = 0;
+      alternate = 1'b0;
+      drain(1000);
+      strict_lanes = 1'b0;
+      report("switch");
     end
 
     // RANDOM TRAFFIC
