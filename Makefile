@@ -123,4 +123,4 @@ ci:
 	$(MAKE) -k ci-bench equiv early check-floorplan
 
 ci-bench:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/flow/bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/flow/bench
