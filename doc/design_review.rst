@@ -138,3 +138,21 @@ specification carries the fix of every finding below.
      - None in this revision: the flops serve the one-flit-a-cycle lanes. The
        outline is set from the synthesized area at 46%.
      - run 001 and the synthesis count at RTL freeze
+   * - L-3
+     - With the third holding word, one band's two link buffers keep about
+       5,200 scan flops (1,890 um2) against 1,690 um2 of buffer channel, so
+       cells spill east of column B and more than the selected lanes cross it
+       on M6.
+     - high
+     - Not fixed in this revision. Each region is to be sized from the
+       synthesized area of its own units at RTL freeze.
+     - the routing runs in ``runs/`` (M6 congestion over column B)
+   * - L-4
+     - Two outputs of one slice can lock onto the two lanes of one receive
+       buffer (a continuing VC0 packet and a turning VC1 packet of ``rx_xm``
+       while turn buffer X feeds ``tx_xp``). With one pop a buffer a cycle,
+       ``tx_xp`` then moves about 670 flits in 1,000 cycles.
+     - medium
+     - Not fixed in this revision. Serving the other input of the locked
+       output in the shared cycles, or a stated pop rule, would fix it.
+     - none yet, listed in the bench's known limits

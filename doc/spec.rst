@@ -370,62 +370,62 @@ Outline
 ~~~~~~~
 
 The outline is 4:3, taller than wide, and fits the slot between the receive and
-transmit link layers. It is set at RTL freeze from a starting utilization of
-46%, counted as standard cells and SRAMs over the core. The figures below are
-the planned estimate, and the cell area of the first synthesis replaces the
-first line at RTL freeze.
+transmit link layers. It is set from a starting utilization of 46%, counted as
+standard cells and SRAMs over the core. The plan estimated 8,000 um2 of cells,
+which gave a core of 196 x 261 um. The first synthesis (run 001) replaced the
+estimate:
 
 ===================================== ==============
 item                                  area
 ===================================== ==============
-standard cells (estimate)             8,000 um2
-SRAMs, 10 x 33.25 x 46.8 um           15,560 um2
-cells and SRAMs                       23,560 um2
-core at 46%                           51,200 um2
+standard cells, first synthesis       12,129 um2
+SRAMs, 10 x 33.25 x 46.8 um           15,561 um2
+cells and SRAMs                       27,690 um2
+core at 46%                           60,195 um2
 ===================================== ==============
 
-The core width is sqrt(51,200 x 3/4) = 196 um and its height 4/3 of that,
-261 um.
+The core is 212.49 x 283.23 um (sqrt(60,195 x 3/4) = 212.5 um wide, rounded to
+whole sites and rows), and the die adds a 5.94 um margin for the supply ring.
+The third holding word a VC (review row L-1) adds about 1,470 um2 of cells, so
+the outline is derived again from the synthesis of the frozen RTL.
 
 Bands and columns
 ~~~~~~~~~~~~~~~~~
 
-The core is cut into five horizontal bands of 52.2 um. From north to south they
-hold the X slice, the Y slice, the center band, the Z slice and the W slice.
-Data flows west to east inside each band, and each slice band holds the
-receive buffers of its two links.
+The core is cut into five horizontal bands. From north to south they hold the X
+slice, the Y slice, the center band, the Z slice and the W slice. Data flows
+west to east inside each band, and each slice band holds the receive buffers of
+its two links. Stacked SRAMs stand at a 50.06 um pitch with a 1.62 um halo and a
+hard placement blockage between them, so that no short row is left without
+taps.
 
 ===================================== ========== ===================================================
 region, west to east                  width      contents
 ===================================== ========== ===================================================
-west port channel                     12 um      link and host input registers, credit outputs
+west port channel                     16.2 um    link and host input registers, credit outputs
 SRAM column A, placed MY, pins east   33.25 um   ``xp``, ``yp``, host, ``zp``, ``wp`` receive SRAMs
-buffer channel                        32 um      pairing, holding, staging and bypass registers,
+buffer channel                        32.4 um    pairing, holding, staging and lane registers,
                                                  output selection and control of both columns
 SRAM column B, placed R0, pins west   33.25 um   ``xm``, ``ym``, ``zm``, ``wm`` receive SRAMs
-slice area                            73.5 um    allocators, crossbars, credit counters, turn
+slice area                            81.2 um    allocators, crossbars, credit counters, turn
                                                  queues at the inner band edge
-east port channel                     12 um      transmit and ejection output registers, credit
+east port channel                     16.2 um    transmit and ejection output registers, credit
                                                  and ``up`` inputs
 ===================================== ========== ===================================================
 
-The widths add up to 196 um, the core width. The slice area was planned at
-about 73 um and takes the half micron left over.
+The port channels are 16.2 um rather than the 12 um first planned, because rows
+under 14 um beside a macro get no taps.
 
-Each SRAM is 46.8 um tall in a 52.2 um band. The 5.4 um between stacked SRAMs
-keeps a halo with a hard placement blockage, so that no short row is left
-without taps.
-
-The buffer channel of a slice band is 32 x 52.2 = 1,670 um2. The registers and
-output selection of its two link buffers need about 630 um2 (38%) before clock
-tree and growth, and its faces carry 1,040 SRAM pins on M4 (520 signal pins a
-SRAM, plus the clocks).
+The buffer channel does not hold its buffers' registers. One slice band's two
+link buffers keep 4,608 queue flops and 576 lane flops, about 1,890 um2 as scan
+flops, against 1,690 um2 of channel. The placer spreads them east of column B,
+and the flits that cross column B on M6 are then more than the selected lanes.
+This is the open floorplan item of review row L-3, and the routing runs watch
+the M6 congestion over column B.
 
 In the center band the host SRAM stands in column A, and the ejection SRAM
-(R0, pins west) stands against the east port channel. The 105.5 um between the
-east face of the host SRAM and the west face of the ejection SRAM form one
-region for the host buffer logic and the turn column. Its widths add up to
-12 + 33.25 + 105.5 + 33.25 + 12 = 196 um.
+(R0, pins west) stands against the east port channel. The region between them
+holds the host buffer logic and the turn column.
 
 Turn column and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,9 +465,9 @@ The track capacity is taken from the ASAP7 technology LEF (M4 and M5 pitch
 ============== =========== ========================= ======================
 edge           length      tracks                    use
 ============== =========== ========================= ======================
-west, east     261 um      5,437 on M4, 4,078 on M6  1,212 pins, 13%
-one band       52.2 um     1,087 on M4, 815 on M6    270 pins, 14%
-south          196 um      4,083 on M5               143 pins, 4%
+west, east     283.2 um    5,900 on M4, 4,425 on M6  1,212 pins, 12%
+one band       56.6 um     1,179 on M4, 884 on M6    270 pins, 13%
+south          212.5 um    4,426 on M5               143 pins, 3%
 ============== =========== ========================= ======================
 
 Routing over the SRAMs
