@@ -2,10 +2,14 @@ Runs
 ====
 
 One row a run of the layout flow. Slacks are in ps at the slow corner unless
-the record says otherwise, and areas are standard-cell area as placed.
+the record says otherwise, and areas are standard-cell area as placed. From the
+clock tree on, setup and hold are sign-off's worst over both modes and all
+corners, and the DRC column counts the router's markers.
 
-===== ======== ============ ============ ========= ========= ========== ===== ========== ========================
-run   commit   stage        setup WNS    setup TNS hold WNS  overflow   DRC   area um2   record
-===== ======== ============ ============ ========= ========= ========== ===== ========== ========================
-001   03a933d  placement    +27.2        0         +21.1     n/a        n/a   30,969     ``001-first-placement``
-===== ======== ============ ============ ========= ========= ========== ===== ========== ========================
+===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
+run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow   DRC      area um2   record
+===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
+001   2026-12-20 03a933d  placement    +27.2        0         +21.1     n/a        n/a      30,969     ``001-first-placement``
+002   2026-12-20 c4b444a  GDS          +33.9        0         +5.4      0          75,888   32,144     ``002-first-route``
+003   2026-12-20 4ebeafa  placement    +73.6        0         +23.4     n/a        n/a      32,822     ``003-third-holding-word``
+===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
