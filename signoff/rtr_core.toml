@@ -32,3 +32,9 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "byte offset inside a 32-bit register; the interface ignores address bits 1:0 and wstrb selects the bytes"

@@ -1,0 +1,76 @@
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage reads the database before it. The clock tree starts from BACKEND_INPUT, the placed
+# database by default. Steps that only the router has come from the hooks of tools/tools.mk.
+BACKEND_INPUT ?= $(BUILD_DIR)/4_placed.odb
+BACKEND = flow/backend.tcl flow/scan.tcl $(FLOW)
+PNR_HOOKS ?= tools/hooks
+CLOCK_TREE_HOOK ?= $(PNR_HOOKS)/clock_tree.tcl
+
+.PHONY: cts route finish gds views skew signoff-run
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/7_routed.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/$(TOP).lef
+
+$(BUILD_DIR)/5_cts.odb: $(call hashed,$(BACKEND_INPUT) flow/cts.tcl $(CLOCK_TREE_HOOK) $(BACKEND))
+	STAGE_INPUT=$(BACKEND_INPUT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) $(call run_stage,cts)
+	@cat $(BUILD_DIR)/reports/cts.rpt
+
+# Global routing fails on overflow. The congestion report names the gcells.
+$(BUILD_DIR)/6_global.odb: $(call hashed,$(BUILD_DIR)/5_cts.odb flow/route_global.tcl $(BACKEND))
+	$(call run_stage,route_global)
+	@cat $(BUILD_DIR)/reports/route_global.rpt
+
+$(BUILD_DIR)/7_routed.odb: $(call hashed,$(BUILD_DIR)/6_global.odb flow/route_detail.tcl $(BACKEND))
+	$(call run_stage,route_detail)
+
+$(BUILD_DIR)/final.odb: $(call hashed,$(BUILD_DIR)/7_routed.odb flow/finish.tcl $(BACKEND))
+	$(call run_stage,finish)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the kit's cell layouts.
+# The fakeram ships with a LEF and no layout, so it stays an empty cell.
+KLAYOUT ?= klayout
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_EMPTY = fakeram7_.*
+
+$(BUILD_DIR)/final.gds: $(call hashed,$(BUILD_DIR)/final.odb flow/merge_gds.py)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  -rd tech=$(GDS_TECH) -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
+	  > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# A Liberty view for each corner, each in a session of its own, and the LEF abstract and SPEF with
+# the first.
+VIEW_CORNERS = ss ff
+
+$(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND))
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(BUILD_DIR)/views_$(corner).log 2>&1 \
+	  || { grep -i error $(BUILD_DIR)/views_$(corner).log | tail -20; exit 1; };)
+
+# CHECKS
+# Clock offsets at the port registers and SRAMs, in OpenROAD, at each corner.
+SKEW_DEF ?= $(BUILD_DIR)/final.def
+
+skew:
+	@status=0; for corner in ss ff; do \
+	  SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/clock_skew.tcl \
+	    > $(BUILD_DIR)/skew_$$corner.log 2>&1; result=$$?; \
+	  grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|icense" $(BUILD_DIR)/skew_$$corner.log; \
+	  grep -q "^clock skew at $$corner: all checks passed" $(BUILD_DIR)/skew_$$corner.log || result=1; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The whole sign-off run. It takes about twenty minutes and up to 36 GB, so it runs alone.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+
+signoff-run: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
