@@ -124,3 +124,12 @@ ci:
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/flow/bench
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+include backend.mk
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks on the same layout.
+.PHONY: signoff
+signoff: signoff-run
+	$(MAKE) -k scan-shift NETLIST=$(BUILD_DIR)/final.v xstate vt-share DEF=$(BUILD_DIR)/final.def skew
