@@ -12,4 +12,5 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 001   2026-12-20 03a933d  placement    +27.2        0         +21.1     n/a        n/a      30,969     ``001-first-placement``
 002   2026-12-20 c4b444a  GDS          +33.9        0         +5.4      0          75,888   32,144     ``002-first-route``
 003   2026-12-20 4ebeafa  placement    +73.6        0         +23.4     n/a        n/a      32,822     ``003-third-holding-word``
+004   2026-12-20 c4b444a  GDS          met          0         -2.7      0          75,888   n/a        ``004-whole-signoff``
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
