@@ -121,7 +121,7 @@ var
   faults       : 0..FAULTS;
   draining     : boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function previous_node(n : Node) : Node;
 begin

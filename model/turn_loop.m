@@ -67,7 +67,7 @@ var
   granted_last  : boolean;
   injection_run : Run;      -- cycles in a row with an injected flit written
 
--- HELPERS
+-- FUNCTIONS
 
 function make_flit(s : Source; last : boolean) : Flit;
 var f : Flit;
