@@ -33,6 +33,7 @@ The checks that had reported when this record was written:
     FAIL  slack        34 of 36 items passed, 2473 s
     PASS  corners      11 of 11 items passed, 2473 s
     FAIL  gatesim      20 of 22 items passed, 2698 s
+    FAIL  ir           1 of 2 items passed, 2899 s
 
 The failing items:
 
@@ -45,12 +46,16 @@ The failing items:
 * ``gatesim``: the DR-3 run fails on both netlists from every start
   (``tx_xm`` moves 1,495 flits in 1,500 cycles), because they carry two
   holding words a VC.
+* ``ir``: VDD drops 2.74% (19.2 mV) at the SRAM clock buffer of ``u_rx_zm``
+  (85.9, 121.2 um), against 2.5%. VSS passes. The grid has M9 straps and an
+  M8/M9 ring but no M8 straps, which cut the rails below them in the first
+  floorplan.
 * ``structure`` (run on the configuration before the ``[[allow]]`` entry):
   ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are unread. The interface
   ignores them, and they are now listed with that reason.
 
 Detailed routing left the same 75,888 markers as run 002, all on M6 between
 VDD shapes of the grid's via stacks, so ``routing`` will fail. The remaining
-checks (routing, drc, ir, mutants, clocks and the rest) had not
+checks (routing, drc, mutants, clocks and the rest) had not
 reported when the session closed, and their results are not recorded here.
 Electrical now passes with the scan outputs buffered.
