@@ -112,10 +112,11 @@ set port_register_depth 6
 # aimed at FF. Taps lie within this many um of the buffer. Each um weighs as much as a tenth of a
 # ps of lead, and an M5 wire of L um is taken to add about 0.0016 L^2 ps.
 set sram_clock_cell BUFx4_ASAP7_75t_L
-set sram_lead_aim {ff 55}
+set sram_lead_aim {ff 60}
 set tap_reach 80
 set tap_distance_weight 0.1
 set tap_wire_delay 0.0016
+set tap_short_weight 3
 set tap_tolerance 4
 set tap_rounds 5
 
@@ -129,13 +130,14 @@ set clock_balance_range 30
 
 # TIMING REPAIR
 set setup_margin 0
-set hold_margin 5
+set hold_margin 8
 set hold_buffer_percent 20
 
 # ROUTING
 set global_route_iterations 100
 set congestion_report congestion.rpt
 set detail_route_iterations 64
+set detail_route_passes 3
 
 # FINISH
 # Fillers of both flavours, since the placer fills each gap with the flavour of its neighbours.

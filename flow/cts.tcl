@@ -201,7 +201,9 @@ puts [format "cts: cfg_clk chain of %d buffers, %.1f ps ahead of core_clk at SS"
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer beside its clock pin, hung on the tap of the register tree whose arrival
 # gives it its lead. A round measures each SRAM and moves it, where it misses its aim, to the tap
-# whose arrival, with the buffer's own delay and an estimate of the wire to it, comes nearest.
+# whose arrival, with the buffer's own delay and an estimate of the wire to it, comes nearest. A
+# lead short of the aim weighs more than one beyond it, since routing moved the estimated leads by
+# up to 18 ps either way.
 set sram_buffers {}
 foreach sram $srams {
   set owner [lindex [split [$sram getName] .] 0]
@@ -286,7 +288,8 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
       set score [expr {$tap_distance_weight * $distance}]
       dict for {corner aim} $sram_lead_aim {
         set arrival [expr {[dict get $times $corner] + $wire + [dict get $inside $corner]}]
-        set score [expr {$score + abs([dict get $reference $corner] - $arrival - $aim)}]
+        set short [expr {$aim - ([dict get $reference $corner] - $arrival)}]
+        set score [expr {$score + ($short > 0 ? $tap_short_weight * $short : -$short)}]
       }
       if {$best eq "" || $score < [lindex $best 1]} {
         set best [list $net $score]

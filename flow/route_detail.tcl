@@ -10,34 +10,64 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 set reports $build_dir/reports
 file mkdir $reports
+set site_step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 
 # DETAILED ROUTE
+# No marker may touch a signal net. Markers between supply shapes alone belong to the power grid,
+# which sign-off's DRC judges, and are counted apart. The router stops early on a layout whose
+# grid markers it cannot mend, so the signal nets that still have markers lose their wires and
+# are routed again in a further pass. A marker against a cell's own shapes stays where the cell
+# stands, so such a cell moves two sites aside before the pass.
+proc count_markers {report} {
+  set in [open $report]
+  set counts [dict create signal 0 supply 0 nets {} insts {}]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set kind supply
+    foreach source $sources {
+      if {$source ni {net:VDD net:VSS}} {
+        set kind signal
+      }
+      if {[regexp {^net:(.*)$} $source -> net] && $net ni {VDD VSS}} {
+        dict lappend counts nets $net
+      }
+      if {[regexp {^inst:(.*)$} $source -> inst]} {
+        dict lappend counts insts $inst
+      }
+    }
+    dict incr counts $kind
+  }
+  close $in
+  return $counts
+}
+
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-
-# No marker may touch a signal net. Markers between supply shapes alone belong to the power grid,
-# which sign-off's DRC judges, and are counted apart.
-set in [open $reports/route_drc.rpt]
-set signal_markers 0
-set supply_markers 0
-foreach line [split [read $in] \n] {
-  if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-  set supply 1
-  foreach source $sources {
-    if {$source ni {net:VDD net:VSS}} {
-      set supply 0
+set markers [count_markers $reports/route_drc.rpt]
+for {set pass 1} {$pass < $detail_route_passes && [dict get $markers signal]} {incr pass} {
+  puts "route: [dict get $markers signal] markers on signal nets after pass $pass, on [lsort -unique [dict get $markers nets]]"
+  global_route -start_incremental
+  foreach name [lsort -unique [dict get $markers insts]] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2 * $site_step}] $y
+  }
+  detailed_placement
+  foreach name [lsort -unique [dict get $markers nets]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  if {$supply} {
-    incr supply_markers
-  } else {
-    incr signal_markers
-  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  set markers [count_markers $reports/route_drc.rpt]
 }
-close $in
-puts "route: $signal_markers markers on signal nets, $supply_markers between supply shapes alone"
-if {$signal_markers} {
-  error "route: $signal_markers markers on signal nets, listed in $reports/route_drc.rpt"
+puts "route: [dict get $markers signal] markers on signal nets, [dict get $markers supply] between supply shapes alone"
+if {[dict get $markers signal]} {
+  error "route: [dict get $markers signal] markers on signal nets, listed in $reports/route_drc.rpt"
 }
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing by construction.
