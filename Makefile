@@ -123,7 +123,7 @@ ci:
 	$(MAKE) -k ci-bench equiv early check-floorplan
 
 ci-bench:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/flow/bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/flow/bench
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include backend.mk
