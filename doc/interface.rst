@@ -141,12 +141,14 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
   ``rx_<link>_credit[vc]`` high for one cycle. At most one credit a VC leaves in
   a cycle. After a core reset, and whenever ``rx_<link>_up`` rises, the router
   advertises every free entry of each VC (64 for an empty buffer), one a VC a
-  cycle, starting within 4 cycles of the later of ``rx_<link>_up`` rising and
-  the last filler of a cut-off packet being written. After that one credit is returned for each
-  flit that leaves the buffer, after at most 4 cycles. While ``rx_<link>_up``
-  is low or the core is in reset, ``rx_<link>_valid`` is ignored and no credit
-  is returned. Entries that are freed meanwhile are advertised once the link is
-  up again.
+  cycle, starting within 4 cycles of the latest of ``rx_<link>_up`` rising, the
+  last filler of a cut-off packet being written and ``ENABLE`` being set (see
+  `Router enable`_). After that one credit is returned for each flit that
+  leaves the buffer, and for each headless flit that is dropped, after at most
+  4 cycles. While ``rx_<link>_up`` is low or the core is in reset,
+  ``rx_<link>_valid`` is ignored and no credit is returned. While ``ENABLE`` is
+  0 flits are still taken, but no credit is returned. Entries that are freed
+  meanwhile are advertised once the link is up and ``ENABLE`` is 1.
 * **Transmit side.** The router's counters are zero after a core reset and
   while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
   Each credit pulse adds one. A head is sent on a VC only when that VC's
@@ -155,6 +157,11 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
 * **Link layer.** The link layers lower ``up`` at both ends while either
   router is in reset or the link has failed, and raise it only when both ends
   are out of reset. The credit recovery after a lone core reset rests on this.
+  They raise the sender's ``tx_<link>_up`` at the same edge as the receiver's
+  ``rx_<link>_up`` or earlier. The receiver advertises its space once, while
+  its ``rx_<link>_up`` is high, and the sender ignores credits while its
+  ``tx_<link>_up`` is low, so credits that arrive before the sender's
+  ``tx_<link>_up`` rises are lost for good.
 * **Link down.** When ``rx_<link>_up`` falls inside a packet, the router
   completes the packet with filler flits (all data bits zero) up to its length,
   and counts one error. When ``tx_<link>_up`` falls inside a packet, the
@@ -164,19 +171,35 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
   A packet lost whole on a failing link, whose head never reached the
   receiver, is counted nowhere. Fillers take buffer entries and are forwarded
   like other flits, on the head's VC and route.
+* **Headless flits.** A receive link expects a head after a core reset,
+  whenever ``rx_<link>_up`` rises, after a tail and after a packet completed
+  with fillers. The link is framed as a whole, because packets do not
+  interleave on it, so the VC bit of a flit does not change what is expected.
+  A flit without the head bit where a head is expected is dropped. It takes no
+  buffer entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
+  credit is returned on the VC of its sideband like that of a freed entry,
+  within 4 cycles and subject to ``ENABLE``. This removes the rest of a packet
+  that lost its head, which a sender other than this router may send on after
+  ``rx_<link>_up`` rises, or after a core reset of this router. A flit with
+  the head bit where a body flit is expected is kept as a body flit of the
+  current packet and counts one error.
 
 Protocol errors on a receive link each add one to that link's ``RX_ERRORS``
 counter, at most one a cycle:
 
-* the head bit does not match the framing, the tail bit does not match the
-  length count, or the VC bit of a body flit differs from its head's;
+* a flit with the head bit where a body flit is expected, a tail bit that does
+  not match the length count, or a body flit whose VC bit differs from its
+  head's;
 * a head with a length of 0 or above 17;
+* a flit without the head bit where a head is expected. The flit is dropped
+  (see Headless flits above);
 * a flit that arrives on a VC with no free entry (the sender overran its
   credits). The flit is dropped, and traffic on that link is undefined until
   the next core reset;
 * a packet completed with fillers after the link went down.
 
-Apart from an overrun, the flit is kept and forwarded as framed.
+A flit with several of these faults counts one error. Apart from an overrun
+and a headless flit, the flit is kept and forwarded as framed.
 
 Injection port
 --------------
@@ -187,8 +210,16 @@ The host offers one flit a cycle on ``inj_valid``, ``inj_flit`` and ``inj_type
 flits. ``inj_ready`` is registered and may fall while room remains, but a host
 that offers a flit every cycle is served at one flit a cycle while the network
 drains. Once a head is accepted the host must offer the rest of the packet
-without gaps. A host that leaves gaps only delays traffic behind it. ``inj_type``
-is checked against the framing, and each mismatch adds one to ``INJ_ERRORS``.
+without gaps. A host that leaves gaps only delays traffic behind it.
+``inj_ready`` is low while ``ENABLE`` is 0 (see `Router enable`_).
+
+``inj_type`` is checked against the framing, and each mismatch adds one to
+``INJ_ERRORS``. The port expects a head after a core reset and after a tail. A
+flit without the head bit where a head is expected is dropped. It takes no
+queue entry, adds one to ``INJ_ERRORS`` and counts in ``INJ_FLITS`` like any
+transfer. This removes the rest of a packet that a host goes on with after a
+core reset that it was not told of. A flit with the head bit where a body flit
+is expected is kept as a body flit and counts one error.
 
 Ejection port
 -------------
@@ -277,21 +308,26 @@ ready outputs high again                 after edge ``m + 3``, so the first tran
                                          can be at ``m + 4``
 ======================================== =========================================
 
+``ENABLE`` is cleared with the core logic, so after a core reset ``inj_ready``
+rises, and the receive buffers start to advertise their space, only once
+software has set ``ENABLE`` again. For them the table gives the earliest edges.
+
 A reset pin must be sampled low at two or more consecutive rising edges of its
 clock. With a single low sample ``m = k + 1``, and a transfer offered right after
 the pin rises could be taken at ``k + 2`` and then discarded.
 
 A core reset discards every packet inside the router, clears the credit
-counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS`` and the routing
+counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS``, the routing
 registers (``COORD``, ``RING_SIZE``, ``DATELINE`` and later the injection
-reserve). While the core is in reset no credit is returned, ``tx_<link>_valid``
-and ``ej_valid`` are low, and ``inj_ready`` is low. After it, the receive
-buffers advertise their space and the links recover without a reset of the
-neighbours.
+reserve) and ``CONTROL``. While the core is in reset no credit is returned,
+``tx_<link>_valid`` and ``ej_valid`` are low, and ``inj_ready`` is low. Once
+software has written the routing registers again and set ``ENABLE``, the
+receive buffers advertise their space and the links recover without a reset of
+the neighbours.
 
 A configuration reset alone clears only the AXI interface and its response
-state. Routing and the counters keep their values, and traffic goes on. A core
-reset alone leaves the AXI interface working.
+state. Routing, ``CONTROL`` and the counters keep their values, and traffic
+goes on. A core reset alone leaves the AXI interface working.
 
 Configuration registers
 -----------------------
@@ -317,6 +353,9 @@ offset   name             access reset       contents
                                              dimension, same layout
 0x01C    INJ_RESERVE      RO     0           reserved for the injection reserve
                                              enable, reads 0 in this revision
+0x020    CONTROL          RW     0           bit 0: ``ENABLE``, the router takes
+                                             packets. Other bits read 0 and
+                                             ignore writes
 0x100    RX_FLITS[0..7]   RW     0           flits received on each link, at
                                              0x100 + 4 * link
 0x120    INJ_FLITS        RW     0           flits accepted on the injection port
@@ -339,9 +378,10 @@ Responses:
   ``STATUS`` answer ``OKAY`` at all times.
 
 The counters are 32 bits and wrap. ``RX_FLITS`` counts every flit taken while
-the link is up, including dropped ones, and ``TX_FLITS`` every flit sent. A
-write loads the counter. An event in the core cycle in which the write is
-applied is added to the written value, so no event is lost.
+the link is up and ``INJ_FLITS`` every transfer on the injection port, dropped
+flits included. ``TX_FLITS`` counts every flit sent. A write loads the
+counter. An event in the core cycle in which the write is applied is added to
+the written value, so no event is lost.
 
 Routing registers are meant to be written while the router is idle. A write
 under traffic takes effect for every head that leaves its receive buffer after
@@ -366,6 +406,40 @@ Let ``h`` be the ``core_clk`` edge of a transaction's last handshake.
 * No address or data beat is taken while a transaction is executing or its
   response is waiting. While the slave is idle a beat is taken within two
   ``cfg_clk`` cycles.
+
+Router enable
+-------------
+
+After a core reset the routing registers hold their reset values, and a packet
+routed by them could be forwarded instead of ejected or sent on the wrong VC.
+The router therefore takes no packet until software has set ``ENABLE``
+(``CONTROL`` bit 0), which a core reset clears. While ``ENABLE`` is 0:
+
+* no receive buffer returns a credit on any link. The credits that would have
+  left, the advertisement after a core reset or a rising ``rx_<link>_up``
+  included, are owed, and they leave once ``ENABLE`` is 1, one a VC a cycle as
+  usual;
+* ``inj_ready`` is low.
+
+Flits already inside the router are forwarded as usual, and a link still takes
+the flits for which its sender holds credits. Software writes ``COORD``,
+``RING_SIZE`` and ``DATELINE``, then sets ``ENABLE``. Clearing ``ENABLE`` under
+traffic stops new credits and injection, and setting it again returns what is
+owed.
+
+Let ``w = h + 4`` be the ``core_clk`` edge at which a write to ``CONTROL``
+takes effect. The credit outputs and ``inj_ready`` act on the new value from
+edge ``w + 2``:
+
+* After a write that sets ``ENABLE``, owed credits leave from edge ``w + 2``,
+  within 4 cycles of the write, and ``inj_ready`` can be high from ``w + 2``,
+  so the first injection transfer can be at ``w + 3``.
+* After a write that clears it, ``rx_<link>_credit`` and ``inj_ready`` are
+  low from edge ``w + 2``. The last injection transfer can be at ``w + 2``.
+
+An injected packet cut by clearing ``ENABLE`` keeps its turn buffer until its
+remaining flits arrive after ``ENABLE`` is set again, and network packets into
+that turn buffer wait meanwhile.
 
 Resets and the configuration interface
 --------------------------------------

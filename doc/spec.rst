@@ -240,7 +240,8 @@ Link down and up, and reset recovery
 
 Each link has ``up`` inputs from its link layers, which lower them when either
 router resets or the link fails. The receiver advertises its free entries after
-a core reset and whenever its ``rx_<link>_up`` rises, one credit a VC a cycle.
+a core reset and whenever its ``rx_<link>_up`` rises, one credit a VC a cycle,
+once ``ENABLE`` is set (see Router enable below).
 The sender's counters are zero after a core reset and while ``tx_<link>_up`` is
 low. A router that resets alone therefore cannot overrun a neighbour that still
 holds its flits, and the neighbour gets back the credits of the flits that were
@@ -252,6 +253,16 @@ head are released at its tail. When a transmit link goes down inside a packet,
 the rest of the packet is discarded at the router. The interface note (section
 Link ports) gives the exact rules.
 
+The rest of a packet whose head was lost can still arrive, from a sender that
+goes on once ``rx_<link>_up`` has risen again, or from a host that goes on after
+a core reset that it was not told of. If such a body flit were framed as a
+head, a data word would be taken for its route and length. Each receive link
+and the injection port therefore expect a head after a core reset, whenever
+``rx_<link>_up`` rises, after a tail and after a filler completion, and drop a
+flit without the head bit that arrives there. The flit takes no entry, counts
+one error, and on a link its credit is returned at once. The framing state is
+one per link, since packets do not interleave on a link.
+
 Resets and the ready rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -259,9 +270,10 @@ A reset of one domain clears only that domain. A core reset discards the
 packets inside the router, clears the counters and the routing registers, and
 the links recover through the credit handshake above without a reset of the
 neighbours. The ``cfg_clk`` domain holds only the AXI4-Lite interface, its
-response state and the read data path. Routing registers, counters and the
-later reserve enable are ``core_clk`` registers reset by ``core_rst_n``. A lone
-``cfg_rst_n`` therefore leaves routing as configured, and traffic goes on.
+response state and the read data path. Routing registers, ``ENABLE``, counters
+and the later reserve enable are ``core_clk`` registers reset by
+``core_rst_n``. A lone ``cfg_rst_n`` therefore leaves routing as configured, and
+traffic goes on.
 
 No port accepts a transfer while the logic behind it is in reset. A unit holds
 its ready output low while either the synchronizer output or its reset
@@ -270,6 +282,28 @@ before the logic enters reset and rise only after it has left. While the core
 is in reset no credit is returned and ``tx_<link>_valid`` and ``ej_valid`` are
 low. The interface note (section Clocks and resets) gives the edge of each
 event and the AXI responses during a core reset.
+
+Router enable
+~~~~~~~~~~~~~
+
+After a lone core reset the links come up again as soon as the neighbours see
+this router out of reset, while the routing registers still hold their reset
+values. A packet routed by them is forwarded instead of ejected, or takes the
+wrong VC at a dateline, which can deadlock a ring, and this before software has
+restored the registers. The router therefore takes no packet until it is
+configured. ``ENABLE`` (``CONTROL`` bit 0) is cleared by a core reset. While it
+is 0 the receive buffers return no credit and ``inj_ready`` is low. Credits held
+back are owed and leave once it is set, so the sender's count stays exact.
+Packets already inside are forwarded as usual. The interface note (section
+Router enable) gives the exact rule.
+
+The register sits with the routing registers in the configuration block, and
+each receive buffer and the host buffer registers it once more beside its
+credit or ready register. The nine loads, spread over the die, then get a
+whole cycle from the configuration block, and the credit and ready paths each
+gain one AND with a local register output. The copy adds one cycle, so a
+change reaches the ports two cycles after the write takes effect, within the 4
+cycles that the interface note allows for a credit.
 
 Clocks, resets and modes
 ------------------------
@@ -530,12 +564,16 @@ run                  what it checks
                      latency_margin_cycles N``, the smallest budget minus
                      measured latency, which must be 0 or more.
 ``core_reset``       core reset alone in mid-traffic, with the link partners
-                     taking the links down and up. No overrun, discarded flits
-                     accounted, every link recovered.
+                     taking the links down and up and the host going on with
+                     its cut packet. No credit and no injection before
+                     ``ENABLE`` is set again, no overrun, discarded and
+                     headless flits accounted, every link recovered.
 ``cfg_reset``        configuration reset alone in mid-traffic. Every packet
                      delivered to the right port, routing registers unchanged.
 ``link_updown``      each receive and transmit link down and up inside a packet.
-                     Filler completion, error count and credit advertisement.
+                     Filler completion, error count and credit advertisement,
+                     and the rest of a cut packet sent on after the link is
+                     back, which is dropped.
 ``protocol_errors``  every error class of the interface note and its counter.
 ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                      duplication, order kept.
@@ -546,7 +584,9 @@ run                  what it checks
 ``dr1_turns``        back-to-back 17-flit packets through each turn at one flit
                      a cycle.
 ``reset_ready``      each reset asserted while a transfer is offered on its
-                     ports, and an access in the first cycle after each reset.
+                     ports, an access in the first cycle after each reset, and
+                     ``ENABLE`` cleared and set under traffic, with the first
+                     and last credit and injection transfer at their edges.
 ==================== ============================================================
 
 Sign-off runs the testbench on the RTL and on the netlists, with mutants from
@@ -622,11 +662,12 @@ The models leave out the minus direction and shortest-path routing, real buffer
 sizes and 17-flit packets, the SRAM schedule and bypass, credit messages in
 flight (credits return at once, which adds no behaviour as long as the link
 layer drops credits in flight on a failure), resets that last several cycles,
-faulty senders, register writes under traffic, four-source turn buffers and
-depths 5 and 6. Liveness is checked in the link model only. The link layer
-must deliver no flit or credit from before a failure once either end's ``up``
-has risen again, lower ``up`` at both ends before either sees it rise, and
-raise the sender's ``tx_up`` no later than the receiver's ``rx_up``.
+faulty senders, ``ENABLE`` (which only delays credits), register writes under
+traffic, four-source turn buffers and depths 5 and 6. Liveness is checked in
+the link model only. The link layer must deliver no flit or credit from before
+a failure once either end's ``up`` has risen again, lower ``up`` at both ends
+before either sees it rise, and raise the sender's ``tx_up`` no later than the
+receiver's ``rx_up``.
 
 No model run gave a counterexample. The broken variants give six bench
 scenarios, listed with the bench runs that hold them in the verification plan
@@ -654,8 +695,28 @@ both revisions are delivered.
 The base reserves the register address and answers a read with 0. The address
 decode and the response logic are then the same in both revisions, and the ECO
 only adds the bit. It adds one ``core_clk`` flop, reset by ``core_rst_n`` like
-the other routing registers, and a few gates at the injection requests of turn
-buffers X to W.
+the other routing registers, a few gates at the injection requests of turn
+buffers X to W and the hold on the network grants described below.
+
+The reserve alone can lock injection out. Under saturated traffic the consumer
+of a turn buffer stalls on link credits, and a network source, for example the
+X slice at turn buffer Y, can take each entry as soon as it is freed. The free
+count then stays at 1, the reserve masks the injected request at every packet
+boundary, and round-robin grants the network source again (the turn model
+finds no bound on the wait of injection, see Model checks). The ECO therefore
+adds a second rule. When the round-robin priority reaches a waiting injected
+packet that the reserve masks, the turn buffer grants no new network packet
+until two entries are free, and then grants the injected packet. While the
+buffer drains this takes one cycle and leaves no gap at its output. For each
+network source of turn buffers Y, Z and W, the hold needs only the injection
+request, the free count and whether injection is ahead of that source in the
+round-robin order. All three are early, so the hold joins the free check and
+the late network requests pass no extra gate.
+
+* Test plan: ``reserve_fairness``, a bench run written with the ECO, holds turn
+  buffer Y at one free entry with X-slice traffic and checks that each injected
+  packet is granted at its round-robin turn once two entries are free, with no
+  output gap.
 
 The ECO lands inside the credit loop, on a routed base that is frozen. The clock
 tree and the SRAMs stay in place, and at most 300 cells are added or moved. The

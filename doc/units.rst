@@ -25,7 +25,7 @@ module               count contents
 ``rtr_turn_queue``   4     two-entry queue at the slice's inner band edge
 ``rtr_turn_buffer``  5     ``TURN_DEPTH`` flops, source arbiter, free count
 ``rtr_cfg_axi``      1     AXI4-Lite slave on ``cfg_clk``
-``rtr_cfg_regs``     1     routing registers and counters on ``core_clk``
+``rtr_cfg_regs``     1     routing registers, ``CONTROL`` and counters on ``core_clk``
 ``rtr_reset_sync``   2     two-stage reset synchronizer
 ``rtr_clock_gate``   many  wrapper of ``ICGx1_ASAP7_75t_R``
 ``rtr_sram``         10    wrapper of ``fakeram7_64x256``
@@ -40,6 +40,12 @@ its own reset register and resets its logic from that copy, so that all units
 enter and leave reset on the same edge. A unit with a ready output holds it low
 while either ``reset_sync`` or its own reset register is high. Data registers
 have no reset. No register has an asynchronous reset.
+
+``enable`` (``CONTROL.ENABLE``) comes from ``rtr_cfg_regs`` to the eight
+receive buffers and the host buffer. Each of them registers it once more into a
+copy of its own and gates its credit outputs or ``inj_ready`` with that copy,
+so that the long wire from the configuration block has a whole cycle and the
+port paths see only a local register.
 
 Lane contract
 -------------
@@ -75,7 +81,7 @@ Receive buffer
   ``lane_flit1``, ``lane_head[1:0]``, ``lane_tail[1:0]``, ``lane_length0/1``,
   ``lane_route0/1``, ``lane_pop[1:0]``). The slice pops at most one lane a
   cycle.
-* Configuration: ``coord[31:0]``, ``ring_size[31:0]``.
+* Configuration: ``coord[31:0]``, ``ring_size[31:0]``, ``enable``.
 * Events, registered: ``event_flit`` (a flit taken from the link),
   ``event_error`` (one protocol error), ``link_up`` (registered ``rx_up``).
 * A flit that is valid at the pin in cycle ``c`` is in the input register in
@@ -83,15 +89,19 @@ Receive buffer
   older (the bypass).
 
 The route is computed when a head is loaded into its lane, by ``rtr_route``
-from ``coord``, ``ring_size`` and the header.
+from ``coord``, ``ring_size`` and the header. A flit without the head bit where
+a head is due never reaches the queue. It gives ``event_flit`` and
+``event_error``, and its credit is returned.
 
 Host buffer
 -----------
 
 ``rtr_host_buffer`` takes the injection port (``inj_valid``, ``inj_flit``,
 ``inj_type``, ``inj_ready``), holds one 128-flit queue in its SRAM and has one
-output lane, the injection source, read by the turn buffers X to W. Its events
-are ``event_flit`` and ``event_error``.
+output lane, the injection source, read by the turn buffers X to W. It takes
+``coord``, ``ring_size`` and ``enable``. Its events are ``event_flit`` and
+``event_error``, and a flit without the head bit where a head is due gives both
+and is not stored.
 
 Ejection buffer
 ---------------
@@ -143,6 +153,6 @@ Configuration
 
 ``rtr_cfg_axi`` holds the AXI4-Lite slave, its response state and the read data
 path on ``cfg_clk``. ``rtr_cfg_regs`` holds ``COORD``, ``RING_SIZE``,
-``DATELINE`` and the counters on ``core_clk``. The two exchange requests and
-acknowledgements by toggles across the synchronous crossing, which is timed as
-one ``core_clk`` period.
+``DATELINE``, ``CONTROL`` and the counters on ``core_clk``. The two exchange
+requests and acknowledgements by toggles across the synchronous crossing, which
+is timed as one ``core_clk`` period.

@@ -21,6 +21,7 @@ module rtr_cfg_regs
   output logic [31:0] coord,
   output logic [31:0] ring_size,
   output logic [31:0] dateline,
+  output logic        enable,            // CONTROL bit 0
 
   input  logic [7:0]  rx_flit_event,
   input  logic        inj_flit_event,
@@ -81,6 +82,8 @@ module rtr_cfg_regs
   logic [ROUTING-1:0]  routing_hit;
   logic [COUNTERS-1:0] counter_write;    // write enables, one cycle after the request
   logic [ROUTING-1:0]  routing_write;
+  logic                control_hit;
+  logic                control_write;
   logic                reserve_hit;
   logic                mapped;
   logic [31:0]         selected;
@@ -110,8 +113,9 @@ module rtr_cfg_regs
       counter_hit[n] = {request_address, 2'b00} == counter_offset(n);
     for (int r = 0; r < ROUTING; r++)
       routing_hit[r] = {request_address, 2'b00} == routing_offset(r);
+    control_hit = {request_address, 2'b00} == REG_CONTROL;
     reserve_hit = {request_address, 2'b00} == REG_INJ_RESERVE;
-    mapped      = (|counter_hit) || (|routing_hit) || reserve_hit;
+    mapped      = (|counter_hit) || (|routing_hit) || control_hit || reserve_hit;
   end
 
   // WRITE ENABLES
@@ -123,9 +127,11 @@ module rtr_cfg_regs
     if (reset || !pending || !request_write) begin
       counter_write <= '0;
       routing_write <= '0;
+      control_write <= 1'b0;
     end else begin
       counter_write <= counter_hit;
       routing_write <= routing_hit;
+      control_write <= control_hit;
     end
   end
 
@@ -154,6 +160,14 @@ module rtr_cfg_regs
   assign coord     = routing[0];
   assign ring_size = routing[1];
   assign dateline  = routing[2];
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (reset)
+      enable <= 1'b0;
+    else if (control_write && request_strobe[0])
+      enable <= request_data[0];
+  end
 
   // COUNTERS
   // An event in the cycle of a write is added to the written value.
@@ -190,6 +204,7 @@ module rtr_cfg_regs
       selected |= counter[n] & {32{counter_hit[n]}};
     for (int r = 0; r < ROUTING; r++)
       selected |= routing[r] & {32{routing_hit[r]}};
+    selected |= {31'h0, enable && control_hit};
   end
 
   always_ff @(posedge clk) begin

@@ -152,10 +152,11 @@ module rtr_core
     .reset_sync (cfg_reset_sync)
   );
 
-  // ROUTING REGISTERS
+  // ROUTING REGISTERS AND ENABLE
   logic [31:0] coord;
   logic [31:0] ring_size;
   logic [31:0] dateline;
+  logic        enable;
 
   // RECEIVE BUFFER LANES, BY LINK NUMBER
   logic [LINKS-1:0][1:0]        lane_valid;
@@ -235,6 +236,7 @@ module rtr_core
     .rx_credit   (rx_xp_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_XP]),
     .lane_flit   (lane_flit[LINK_XP]),
     .lane_head   (lane_head[LINK_XP]),
@@ -261,6 +263,7 @@ module rtr_core
     .rx_credit   (rx_xm_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_XM]),
     .lane_flit   (lane_flit[LINK_XM]),
     .lane_head   (lane_head[LINK_XM]),
@@ -287,6 +290,7 @@ module rtr_core
     .rx_credit   (rx_yp_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_YP]),
     .lane_flit   (lane_flit[LINK_YP]),
     .lane_head   (lane_head[LINK_YP]),
@@ -313,6 +317,7 @@ module rtr_core
     .rx_credit   (rx_ym_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_YM]),
     .lane_flit   (lane_flit[LINK_YM]),
     .lane_head   (lane_head[LINK_YM]),
@@ -339,6 +344,7 @@ module rtr_core
     .rx_credit   (rx_zp_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_ZP]),
     .lane_flit   (lane_flit[LINK_ZP]),
     .lane_head   (lane_head[LINK_ZP]),
@@ -365,6 +371,7 @@ module rtr_core
     .rx_credit   (rx_zm_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_ZM]),
     .lane_flit   (lane_flit[LINK_ZM]),
     .lane_head   (lane_head[LINK_ZM]),
@@ -391,6 +398,7 @@ module rtr_core
     .rx_credit   (rx_wp_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_WP]),
     .lane_flit   (lane_flit[LINK_WP]),
     .lane_head   (lane_head[LINK_WP]),
@@ -417,6 +425,7 @@ module rtr_core
     .rx_credit   (rx_wm_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid[LINK_WM]),
     .lane_flit   (lane_flit[LINK_WM]),
     .lane_head   (lane_head[LINK_WM]),
@@ -448,6 +457,7 @@ module rtr_core
     .inj_ready   (inj_ready),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (host_valid),
     .lane_flit   (host_flit),
     .lane_head   (host_head),
@@ -965,6 +975,7 @@ module rtr_core
     .coord           (coord),
     .ring_size       (ring_size),
     .dateline        (dateline),
+    .enable          (enable),
     .rx_flit_event   (rx_flit_event),
     .inj_flit_event  (inj_flit_event),
     .tx_flit_event   (tx_flit_event),

@@ -13,6 +13,7 @@ module rtr_host_buffer
 
   input  logic [31:0]          coord,
   input  logic [31:0]          ring_size,
+  input  logic                 enable,         // CONTROL.ENABLE
 
   output logic                 lane_valid,
   output logic [FLIT_BITS-1:0] lane_flit,
@@ -44,16 +45,28 @@ module rtr_host_buffer
     in_type  <= inj_type;
   end
 
+  // ENABLE COPY
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    enabled <= enable;
+  end
+
   // FRAMING
+  // A body flit where a head is due is dropped, as on a link.
   logic       in_packet;
   logic [4:0] left;                     // flits still due in the current packet
   logic       taken;
+  logic       headless;
+  logic       framed;
   logic       head_now;
   logic [4:0] length_field;
   logic [4:0] length;
   logic       tail_due;
 
   assign taken        = in_valid && !reset;
+  assign headless     = taken && head_now && !in_type[SIDE_HEAD];
+  assign framed       = taken && !headless;
   assign head_now     = !in_packet;
   assign length_field = in_flit[LENGTH_MSB:LENGTH_LSB];
   assign length       = (length_field == 5'd0 || length_field > 5'(MAX_LENGTH)) ? 5'd1 : length_field;
@@ -63,7 +76,7 @@ module rtr_host_buffer
     if (reset) begin
       in_packet <= 1'b0;
       left      <= 5'd0;
-    end else if (taken) begin
+    end else if (framed) begin
       if (head_now) begin
         left      <= length - 5'd1;
         in_packet <= length != 5'd1;
@@ -92,7 +105,7 @@ module rtr_host_buffer
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .in_valid    (taken),
+    .in_valid    (framed),
     .in_flit     (in_flit),
     .lane_valid  (lane_valid),
     .lane_flit   (lane_flit),
@@ -114,7 +127,7 @@ module rtr_host_buffer
   assign committed = 9'(held) + 9'(in_valid) + 9'(inj_ready);
 
   always_ff @(posedge clk) begin
-    inj_ready <= !reset_sync && !reset && committed < 9'(HOST_ENTRIES);
+    inj_ready <= !reset_sync && !reset && enabled && committed < 9'(HOST_ENTRIES);
   end
 
   // ROUTE

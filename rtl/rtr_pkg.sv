@@ -45,6 +45,7 @@ package rtr_pkg;
   localparam logic [11:0] REG_RING_SIZE   = 12'h014;
   localparam logic [11:0] REG_DATELINE    = 12'h018;
   localparam logic [11:0] REG_INJ_RESERVE = 12'h01C;
+  localparam logic [11:0] REG_CONTROL     = 12'h020;
   localparam logic [11:0] REG_RX_FLITS    = 12'h100;
   localparam logic [11:0] REG_INJ_FLITS   = 12'h120;
   localparam logic [11:0] REG_TX_FLITS    = 12'h140;

@@ -17,6 +17,7 @@ module rtr_rx_buffer
 
   input  logic [31:0]                   coord,
   input  logic [31:0]                   ring_size,
+  input  logic                          enable,         // CONTROL.ENABLE
 
   output logic [1:0]                    lane_valid,
   output logic [1:0][FLIT_BITS-1:0]     lane_flit,
@@ -55,6 +56,13 @@ module rtr_rx_buffer
 
   assign link_up = in_up;
 
+  // ENABLE COPY
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    enabled <= enable;
+  end
+
   // FRAMING
   // The link is closed while it is down and while a cut packet is being completed with fillers,
   // so that a new packet never meets the fillers of the last one.
@@ -65,6 +73,8 @@ module rtr_rx_buffer
 
   logic       link_open;
   logic       taken;
+  logic       headless;
+  logic       framed;
   logic       fill;
   logic       head_now;
   logic       flit_vc;
@@ -87,6 +97,11 @@ module rtr_rx_buffer
   assign length       = length_bad ? 5'd1 : length_field;
   assign tail_due     = head_now ? length == 5'd1 : left == 5'd1;
 
+  // A body flit where a head is due is the rest of a packet that lost its head. It is dropped,
+  // counted as an error and its credit returned, so that no data word is taken for a route.
+  assign headless = taken && head_now && !in_side[SIDE_HEAD];
+  assign framed   = taken && !headless;
+
   assign framing_error = in_side[SIDE_HEAD] != head_now
                          || in_side[SIDE_TAIL] != tail_due
                          || (!head_now && in_side[SIDE_VC] != packet_vc)
@@ -105,7 +120,7 @@ module rtr_rx_buffer
       left      <= left - 5'd1;
       in_packet <= left != 5'd1;
       filling   <= left != 5'd1;
-    end else if (taken) begin
+    end else if (framed) begin
       if (head_now) begin
         left      <= length - 5'd1;
         in_packet <= length != 5'd1;
@@ -130,8 +145,8 @@ module rtr_rx_buffer
   logic [1:0][FLIT_BITS-1:0] next_flit;
   logic [1:0]                freed;
 
-  assign store[0]   = (taken && !overrun && !flit_vc) || (fill && !packet_vc && held[0] != VC_FREE);
-  assign store[1]   = (taken && !overrun && flit_vc) || (fill && packet_vc && held[1] != VC_FREE);
+  assign store[0]   = (framed && !overrun && !flit_vc) || (fill && !packet_vc && held[0] != VC_FREE);
+  assign store[1]   = (framed && !overrun && flit_vc) || (fill && packet_vc && held[1] != VC_FREE);
   assign store_flit = fill ? '0 : in_flit;
 
   rtr_flit_queue #(
@@ -193,9 +208,16 @@ module rtr_rx_buffer
 
   // CREDITS
   // While the link is closed the sender's counters are zero, so each VC owes its free entries.
-  // Once open, a credit leaves for each flit that leaves, one a VC a cycle.
+  // Once open, a credit leaves for each flit that leaves or is dropped headless, one a VC a cycle.
+  // While ENABLE is low the credits are kept owed.
   logic [1:0][6:0] owed;
   logic [1:0]      credit_next;
+  logic [1:0]      dropped;
+
+  always_ff @(posedge clk) begin
+    dropped[0] <= headless && !overrun && !flit_vc;
+    dropped[1] <= headless && !overrun && flit_vc;
+  end
 
   for (genvar vc = 0; vc < 2; vc++) begin : gen_credit
     logic [7:0] held_next;
@@ -203,7 +225,8 @@ module rtr_rx_buffer
 
     assign held_next       = held[vc] + 8'(store[vc]) - 8'(freed[vc]);
     assign free_next       = 7'(VC_FREE - held_next);
-    assign credit_next[vc] = link_open && !reset && !reset_sync && (owed[vc] != 7'd0 || freed[vc]);
+    assign credit_next[vc] = link_open && enabled && !reset && !reset_sync
+                             && (owed[vc] != 7'd0 || freed[vc] || dropped[vc]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -211,7 +234,7 @@ module rtr_rx_buffer
       end else if (!link_open) begin
         owed[vc] <= free_next;
       end else begin
-        owed[vc] <= owed[vc] + 7'(freed[vc]) - 7'(credit_next[vc]);
+        owed[vc] <= owed[vc] + 7'(freed[vc]) + 7'(dropped[vc]) - 7'(credit_next[vc]);
       end
     end
   end

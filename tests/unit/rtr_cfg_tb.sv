@@ -3,13 +3,14 @@ module rtr_cfg_tb;
   import rtr_pkg::*;
 
   localparam int COUNTERS       = 27;
-  localparam int REGISTERS      = 30;    // counters, then COORD, RING_SIZE, DATELINE
+  localparam int REGISTERS      = 31;    // counters, then COORD, RING_SIZE, DATELINE, CONTROL
   localparam int INDEX_COORD    = 27;
   localparam int INDEX_RING     = 28;
   localparam int INDEX_DATELINE = 29;
-  localparam int INDEX_RESERVE  = 30;
-  localparam int INDEX_ID       = 31;
-  localparam int INDEX_STATUS   = 32;
+  localparam int INDEX_CONTROL  = 30;
+  localparam int INDEX_RESERVE  = 31;
+  localparam int INDEX_ID       = 32;
+  localparam int INDEX_STATUS   = 33;
   localparam int INDEX_NONE     = -1;
   localparam int HISTORY        = 256;   // core edges of model history
   localparam int TIMEOUT        = 400;   // cfg cycles to wait for one beat
@@ -89,6 +90,7 @@ module rtr_cfg_tb;
   logic [31:0] coord;
   logic [31:0] ring_size;
   logic [31:0] dateline;
+  logic        enable;
   logic [26:0] event_vector = '0;        // counter events in register order
   logic [7:0]  rx_up = '0;
   logic [7:0]  tx_up = '0;
@@ -131,6 +133,7 @@ module rtr_cfg_tb;
     .coord           (coord),
     .ring_size       (ring_size),
     .dateline        (dateline),
+    .enable          (enable),
     .rx_flit_event   (event_vector[7:0]),
     .inj_flit_event  (event_vector[8]),
     .tx_flit_event   (event_vector[16:9]),
@@ -203,6 +206,8 @@ module rtr_cfg_tb;
       return INDEX_RING;
     if (word == REG_DATELINE)
       return INDEX_DATELINE;
+    if (word == REG_CONTROL)
+      return INDEX_CONTROL;
     if (word == REG_INJ_RESERVE)
       return INDEX_RESERVE;
     if (word == REG_ID)
@@ -232,6 +237,8 @@ module rtr_cfg_tb;
       word = REG_RING_SIZE;
     else if (index == INDEX_DATELINE)
       word = REG_DATELINE;
+    else if (index == INDEX_CONTROL)
+      word = REG_CONTROL;
     else if (index == INDEX_RESERVE)
       word = REG_INJ_RESERVE;
     else if (index == INDEX_ID)
@@ -254,6 +261,16 @@ module rtr_cfg_tb;
     logic [31:0] result;
     for (int b = 0; b < 4; b++)
       result[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    return result;
+  endfunction
+
+  // CONTROL holds bit 0 only.
+  function automatic logic [31:0] written(input int index, input logic [31:0] old_value,
+                                          input logic [31:0] new_value, input logic [3:0] strobe);
+    logic [31:0] result;
+    result = merge(old_value, new_value, strobe);
+    if (index == INDEX_CONTROL)
+      result = result & 32'h1;
     return result;
   endfunction
 
@@ -294,9 +311,9 @@ module rtr_cfg_tb;
     if (model_compare) begin
       checks++;
       if (coord !== model[INDEX_COORD] || ring_size !== model[INDEX_RING] ||
-          dateline !== model[INDEX_DATELINE])
-        fail($sformatf("routing outputs %h %h %h, model %h %h %h", coord, ring_size, dateline,
-                       model[INDEX_COORD], model[INDEX_RING], model[INDEX_DATELINE]));
+          dateline !== model[INDEX_DATELINE] || enable !== model[INDEX_CONTROL][0])
+        fail($sformatf("routing outputs %h %h %h %b, model %h %h %h %b", coord, ring_size, dateline, enable,
+                       model[INDEX_COORD], model[INDEX_RING], model[INDEX_DATELINE], model[INDEX_CONTROL][0]));
     end
 
     if (cleared) begin
@@ -305,8 +322,8 @@ module rtr_cfg_tb;
     end else begin
       foreach (write_queue[i]) begin
         if (write_queue[i].apply_edge == edge_index && !hist_reset[write_queue[i].answer_edge % HISTORY])
-          model[write_queue[i].index] = merge(model[write_queue[i].index], write_queue[i].data,
-                                              write_queue[i].strobe);
+          model[write_queue[i].index] = written(write_queue[i].index, model[write_queue[i].index],
+                                                write_queue[i].data, write_queue[i].strobe);
       end
       for (int n = 0; n < COUNTERS; n++)
         model[n] = model[n] + 32'(event_vector[n]);
@@ -788,7 +805,7 @@ module rtr_cfg_tb;
   endtask
 
   task automatic test_strobes;
-    int targets [4] = '{INDEX_COORD, INDEX_RING, INDEX_DATELINE, 13};
+    int targets [5] = '{INDEX_COORD, INDEX_RING, INDEX_DATELINE, INDEX_CONTROL, 13};
     foreach (targets[t]) begin
       for (int strobe = 0; strobe < 16; strobe++) begin
         write_register(targets[t], $urandom, 4'(strobe));
@@ -996,6 +1013,7 @@ module rtr_cfg_tb;
       end else begin
         write_register(INDEX_COORD, $urandom | 1, 4'hF);
         write_register(INDEX_RING, $urandom | 1, 4'hF);
+        write_register(INDEX_CONTROL, 32'h1, 4'h1);
       end
       event_percent = 50;
       @(posedge cfg_clk);
@@ -1116,7 +1134,7 @@ module rtr_cfg_tb;
     generation     = abort_generation;
     for (int i = 0; i < count; i++) begin
       read_address[i]  = register_address($urandom_range(INDEX_STATUS));
-      write_address[i] = register_address($urandom_range(INDEX_DATELINE));
+      write_address[i] = register_address($urandom_range(INDEX_CONTROL));
       write_data[i]    = $urandom;
       write_strobe[i]  = 4'($urandom);
     end

@@ -14,6 +14,7 @@ module rtr_host_buffer_tb;
   logic         inj_ready;
   logic [31:0]  coord;
   logic [31:0]  ring_size;
+  logic         enable = 1'b0;
   logic         lane_valid;
   logic [127:0] lane_flit;
   logic         lane_head;
@@ -34,6 +35,7 @@ module rtr_host_buffer_tb;
     .inj_ready   (inj_ready),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid),
     .lane_flit   (lane_flit),
     .lane_head   (lane_head),
@@ -62,6 +64,7 @@ module rtr_host_buffer_tb;
   int checked = 0;
   int transfers = 0;
   int errors_due = 0;
+  int dropped = 0;
   int events_flit = 0;
   int events_error = 0;
   int ready_low = 0;
@@ -129,6 +132,12 @@ module rtr_host_buffer_tb;
     int        length_field;
     entry.data  = data;
     entry.cycle = cycle;
+    // A body flit where a head is due is dropped and counted.
+    if (!frame_busy && !flit_type[1]) begin
+      errors_due++;
+      dropped++;
+      return;
+    end
     if (!frame_busy) begin
       length_field = int'(data[LENGTH_MSB:LENGTH_LSB]);
       frame_length = (length_field == 0 || length_field > MAX_LENGTH) ? 1 : length_field;
@@ -153,8 +162,17 @@ module rtr_host_buffer_tb;
   logic [127:0] offer_data;
   logic [1:0]   offer_type;
 
+  // A stray flit offered between packets has no head bit.
+  int stray_percent = 0;
+  bit stray = 1'b0;
+
   task automatic drive_host();
-    if (!pending && offering && (in_packet || $urandom_range(99) >= gap_percent)) begin
+    if (!pending && offering && !in_packet && stray_percent != 0 && $urandom_range(99) < stray_percent) begin
+      offer_data = random_flit();
+      offer_type = {1'b0, 1'($urandom_range(1))};
+      stray      = 1'b1;
+      pending    = 1'b1;
+    end else if (!pending && offering && (in_packet || $urandom_range(99) >= gap_percent)) begin
       if (!in_packet) begin
         packet_length = int'($urandom_range(MAX_LENGTH - 1)) + 1;
         packet_index  = 0;
@@ -181,9 +199,12 @@ module rtr_host_buffer_tb;
     inj_type  = offer_type;
     if (pending && inj_ready) begin
       transfers++;
-      packet_index++;
-      in_packet = packet_index < packet_length;
-      pending   = 1'b0;
+      if (!stray) begin
+        packet_index++;
+        in_packet = packet_index < packet_length;
+      end
+      stray   = 1'b0;
+      pending = 1'b0;
       frame_flit(offer_data, offer_type);
     end
   endtask
@@ -223,10 +244,16 @@ module rtr_host_buffer_tb;
 
   // CYCLE
   bit in_reset_window = 1'b0;
+  int disabled_for = 0;                 // falling edges seen with enable low
 
   always @(negedge clk) begin
     if (!reset_sync && $isunknown({inj_ready, lane_valid, event_flit, event_error})) begin
       fail("a control output is unknown after reset");
+    end
+    // The enable copy and the ready register each take one edge.
+    disabled_for = enable ? 0 : disabled_for + 1;
+    if (disabled_for >= 3 && inj_ready) begin
+      fail("inj_ready high while enable is low");
     end
     if (!reset_sync) begin
       events_flit  += int'(event_flit);
@@ -235,7 +262,7 @@ module rtr_host_buffer_tb;
     if (in_reset_window && inj_ready) begin
       fail("inj_ready high while the logic behind it is in reset");
     end
-    if (!inj_ready && !reset_sync) begin
+    if (!inj_ready && !reset_sync && enable) begin
       ready_low++;
     end
     if (check_lane) begin
@@ -264,8 +291,19 @@ module rtr_host_buffer_tb;
   endtask
 
   task automatic report(string name);
-    $display("%s: %0d flits checked, %0d transfers, ready low %0d cycles, errors %0d of %0d due, failures %0d",
-             name, checked, transfers, ready_low, events_error, errors_due, failures);
+    $display("%s: %0d flits checked, %0d transfers, %0d dropped, ready low %0d cycles, errors %0d of %0d due, failures %0d",
+             name, checked, transfers, dropped, ready_low, events_error, errors_due, failures);
+  endtask
+
+  // inj_ready follows the enable input from the second edge after it changes, while the queue has
+  // room.
+  task automatic set_enable(bit value);
+    @(negedge clk);
+    enable = value;
+    wait_cycles(2);
+    if (inj_ready != value && (!value || expected.size() < HOST_ENTRIES / 2)) begin
+      fail($sformatf("inj_ready %b two cycles after enable changed to %b", inj_ready, value));
+    end
   endtask
 
   string test;
@@ -277,9 +315,14 @@ module rtr_host_buffer_tb;
     coord     = {8'd1, 8'd6, 8'd0, 8'd2};
     ring_size = {8'd3, 8'd8, 8'd1, 8'd5};
 
+    // RESET, THEN ENABLE
     wait_cycles(6);
     reset_sync = 1'b0;
-    wait_cycles(3);
+    wait_cycles(10);
+    if (inj_ready) begin
+      fail("inj_ready high before enable");
+    end
+    set_enable(1'b1);
 
     // FULL RATE
     // A host offering every cycle is served every cycle while the lane drains.
@@ -326,6 +369,37 @@ module rtr_host_buffer_tb;
       report("errors");
     end
 
+    // ENABLE UNDER TRAFFIC
+    // The flits inside still leave while enable is low.
+    if (test == "all" || test == "enable") begin
+      for (int round = 0; round < 30; round++) begin
+        gap_percent = int'($urandom_range(20));
+        pop_percent = int'($urandom_range(50, 100));
+        wait_cycles(int'($urandom_range(20, 200)));
+        set_enable(1'b0);
+        wait_cycles(int'($urandom_range(0, 60)));
+        set_enable(1'b1);
+      end
+      drain();
+      report("enable");
+    end
+
+    // HEADLESS FLITS
+    // Stray flits without the head bit between packets are dropped and counted, and the packets
+    // around them arrive whole.
+    if (test == "all" || test == "headless") begin
+      gap_percent = 20;
+      pop_percent = 80;
+      stray_percent = 10;
+      wait_cycles(4000);
+      stray_percent = 0;
+      drain();
+      if (dropped == 0) begin
+        fail("no headless flit was dropped");
+      end
+      report("headless");
+    end
+
     // Events arrive two cycles after their transfer.
     offering = 1'b0;
     wait_cycles(4);
@@ -339,20 +413,29 @@ module rtr_host_buffer_tb;
 
     // CORE RESET IN MID-TRAFFIC
     // Ready falls at the first edge that sees the reset, and rises two edges after it is released.
-    // The host offers in the first cycle that ready is high again.
+    // The host offers in the first cycle that ready is high again. In every other round enable is
+    // cleared with the logic, as the register is, and the host is not told of the reset: it goes on
+    // with its packet once enable is set again, and the rest of that packet is dropped.
     if (test == "all" || test == "reset") begin
       for (int round = 0; round < 20; round++) begin
         int released;
+        bit host_told;
+        host_told = round % 2 == 0;
         gap_percent = int'($urandom_range(20));
         pop_percent = int'($urandom_range(30, 100));
         wait_cycles(int'($urandom_range(20, 300)));
         @(negedge clk);
         reset_sync = 1'b1;
         check_lane = 1'b0;
+        if (!host_told) begin
+          enable = 1'b0;
+        end
         @(negedge clk);
         in_reset_window = 1'b1;
-        in_packet = 1'b0;
-        pending = 1'b0;
+        if (host_told) begin
+          in_packet = 1'b0;
+          pending = 1'b0;
+        end
         frame_busy = 1'b0;
         wait_cycles(int'($urandom_range(1, 8)));
         @(negedge clk);
@@ -366,7 +449,13 @@ module rtr_host_buffer_tb;
         end
         check_lane = 1'b1;
         @(negedge clk);
-        if (!inj_ready || cycle != released + 2) begin
+        if (!host_told) begin
+          wait_cycles(int'($urandom_range(0, 10)));
+          if (inj_ready) begin
+            fail("inj_ready high after reset before enable");
+          end
+          set_enable(1'b1);
+        end else if (!inj_ready || cycle != released + 2) begin
           fail($sformatf("ready %b in cycle %0d after the release in cycle %0d", inj_ready, cycle, released));
         end
       end

@@ -18,6 +18,7 @@ module rtr_rx_buffer_tb;
   logic [1:0]                rx_credit;
   logic [31:0]               coord;
   logic [31:0]               ring_size;
+  logic                      enable = 1'b0;
   logic [1:0]                lane_valid;
   logic [1:0][127:0]         lane_flit;
   logic [1:0]                lane_head;
@@ -43,6 +44,7 @@ module rtr_rx_buffer_tb;
     .rx_credit   (rx_credit),
     .coord       (coord),
     .ring_size   (ring_size),
+    .enable      (enable),
     .lane_valid  (lane_valid),
     .lane_flit   (lane_flit),
     .lane_head   (lane_head),
@@ -74,6 +76,7 @@ module rtr_rx_buffer_tb;
   int bubbles [2] = '{0, 0};
   int flits_sent = 0;
   int errors_due = 0;
+  int dropped = 0;
   int events_flit = 0;
   int events_error = 0;
   bit strict_lanes = 1'b0;
@@ -135,6 +138,11 @@ module rtr_rx_buffer_tb;
   bit           sending = 1'b1;
   bit           ignore_credits = 1'b0;
   int           error_percent = 0;
+  bit           resume_cut = 1'b0;      // a cut packet goes on without its head once the link is back
+  bit           raw_pending = 1'b0;     // one flit sent as given, ahead of the packets
+  bit           packets_off = 1'b0;     // no new packet is started
+  logic [127:0] raw_flit;
+  logic [2:0]   raw_side;
 
   bit           in_packet = 1'b0;
   int           packet_vc;
@@ -168,6 +176,12 @@ module rtr_rx_buffer_tb;
     error = 1'b0;
     entry.data  = data;
     entry.cycle = cycle;
+    // A body flit where a head is due is dropped and counted.
+    if (!frame_busy && !side[SIDE_HEAD]) begin
+      errors_due++;
+      dropped++;
+      return;
+    end
     if (!frame_busy) begin
       length_field = int'(data[LENGTH_MSB:LENGTH_LSB]);
       frame_vc     = int'(side[SIDE_VC]);
@@ -219,6 +233,23 @@ module rtr_rx_buffer_tb;
     int           target_vc;
     rx_valid = 1'b0;
     if (!rx_up || !sending) begin
+      return;
+    end
+    if (raw_pending) begin
+      target_vc = int'(raw_side[SIDE_VC]);
+      if (credits[target_vc] == 0) begin
+        return;
+      end
+      rx_valid = 1'b1;
+      rx_flit  = raw_flit;
+      rx_side  = raw_side;
+      credits[target_vc]--;
+      flits_sent++;
+      raw_pending = 1'b0;
+      frame_flit(raw_flit, raw_side);
+      return;
+    end
+    if (!in_packet && packets_off) begin
       return;
     end
     if (!in_packet) begin
@@ -363,10 +394,17 @@ module rtr_rx_buffer_tb;
   bit link_partner = 1'b1;
   bit want_up = 1'b0;
   int credits_received = 0;
+  int disabled_for = 0;                 // falling edges seen with enable low
+  int pops_disabled = 0;
 
   always @(negedge clk) begin
     if (!reset_sync && $isunknown({rx_credit, lane_valid, event_flit, event_error, link_up})) begin
       fail("a control output is unknown after reset");
+    end
+    // The enable copy and the credit register each take one edge.
+    disabled_for = enable ? 0 : disabled_for + 1;
+    if (disabled_for >= 3 && rx_credit != 2'b00) begin
+      fail("a credit returned while enable is low");
     end
     if (!reset_sync) begin
       events_flit  += int'(event_flit);
@@ -374,7 +412,7 @@ module rtr_rx_buffer_tb;
     end
     if (rx_up && !want_up) begin
       rx_up     = 1'b0;
-      in_packet = 1'b0;
+      in_packet = in_packet && resume_cut;
       credits   = '{0, 0};
       frame_fillers();
     end else if (!rx_up && want_up) begin
@@ -392,6 +430,9 @@ module rtr_rx_buffer_tb;
     end
     if (check_lanes) begin
       drive_pops();
+      if (!enable && lane_pop != 2'b00) begin
+        pops_disabled++;
+      end
       check_lanes_now();
     end else begin
       lane_pop = '0;
@@ -437,9 +478,32 @@ module rtr_rx_buffer_tb;
     sending = 1'b1;
   endtask
 
+  // Owed credits leave from the second edge after the enable input changes, and none leaves from
+  // that edge on while it is low.
+  task automatic set_enable(bit value, bit owed);
+    bit seen;
+    @(negedge clk);
+    enable = value;
+    if (value) begin
+      seen = 1'b0;
+      for (int count = 0; count < 4; count++) begin
+        @(negedge clk);
+        seen = seen || rx_credit != 2'b00;
+      end
+      if (owed && !seen) begin
+        fail("no owed credit within four cycles of enable rising");
+      end
+    end else begin
+      wait_cycles(2);
+      if (rx_credit != 2'b00) begin
+        fail("a credit two cycles after enable fell");
+      end
+    end
+  endtask
+
   task automatic report(string name);
-    $display("%s: %0d flits checked, lane bubbles %0d and %0d, errors %0d of %0d due, failures %0d",
-             name, checked, bubbles[0], bubbles[1], events_error, errors_due, failures);
+    $display("%s: %0d flits checked, %0d dropped, lane bubbles %0d and %0d, errors %0d of %0d due, failures %0d",
+             name, checked, dropped, bubbles[0], bubbles[1], events_error, errors_due, failures);
   endtask
 
   task automatic check_events(string name);
@@ -471,12 +535,16 @@ module rtr_rx_buffer_tb;
     coord     = {8'd3, 8'd0, 8'd5, 8'd2};
     ring_size = {8'd7, 8'd1, 8'd10, 8'd4};
 
-    // RESET, THEN THE LINK COMES UP
+    // RESET, THEN THE LINK COMES UP, THEN ENABLE
     wait_cycles(6);
     reset_sync = 1'b0;
     wait_cycles(3);
     want_up = 1'b1;
-    wait_cycles(1);
+    wait_cycles(10);
+    if (credits_received != 0) begin
+      fail("a credit returned before enable");
+    end
+    set_enable(1'b1, 1'b1);
 
     if (test == "all" || test == "latency") begin
       latency_run();
@@ -603,14 +671,76 @@ module rtr_rx_buffer_tb;
       report("link");
     end
 
+    // ENABLE UNDER TRAFFIC
+    // Flits inside still leave while enable is low, and their credits go out once it is high again.
+    if (test == "all" || test == "enable") begin
+      for (int round = 0; round < 30; round++) begin
+        gap_percent = int'($urandom_range(20));
+        pop_percent = int'($urandom_range(50, 100));
+        wait_cycles(int'($urandom_range(20, 300)));
+        pops_disabled = 0;
+        set_enable(1'b0, 1'b0);
+        wait_cycles(int'($urandom_range(0, 60)));
+        set_enable(1'b1, pops_disabled != 0);
+      end
+      drain(1000);
+      report("enable");
+    end
+
+    // HEADLESS FLITS
+    // A body flit where a head is due is dropped, counted and credited: single flits on an idle
+    // link, then the rest of packets cut by the link going down, sent on once it is back.
+    if (test == "all" || test == "headless") begin
+      packets_off = 1'b1;
+      for (int count = 0; count < 100 && in_packet; count++) begin
+        @(negedge clk);
+      end
+      drain(1000);
+      for (int round = 0; round < 8; round++) begin
+        @(negedge clk);
+        raw_flit    = random_flit();
+        raw_side    = {1'(round % 2), 1'b0, 1'(round / 2 % 2)};
+        raw_pending = 1'b1;
+        wait_cycles(5);
+        if (raw_pending) begin
+          fail("a single headless flit was not sent");
+        end
+        if (credits[round % 2] != VC_ENTRIES) begin
+          fail("the credit of a dropped flit did not return within four cycles");
+        end
+        if (lane_valid != 2'b00) begin
+          fail("a dropped flit reached its lane");
+        end
+      end
+      packets_off = 1'b0;
+      resume_cut = 1'b1;
+      for (int round = 0; round < 30; round++) begin
+        gap_percent = int'($urandom_range(10));
+        pop_percent = int'($urandom_range(50, 100));
+        wait_cycles(int'($urandom_range(20, 200)));
+        link_down();
+        wait_cycles(int'($urandom_range(1, 40)));
+        link_up_again();
+      end
+      resume_cut = 1'b0;
+      drain(1000);
+      if (dropped == 0) begin
+        fail("no headless flit was dropped");
+      end
+      report("headless");
+    end
+
     check_events("events");
 
     // CORE RESET IN MID-TRAFFIC
-    // The link layer lowers up while this end is in reset. Every flit inside is discarded.
+    // The link layer lowers up while this end is in reset. Every flit inside is discarded, and
+    // enable is cleared with the logic. In every other round the partner goes on with the packet it
+    // was sending, whose remaining flits are then dropped.
     if (test == "all" || test == "reset") begin
       for (int round = 0; round < 10; round++) begin
         gap_percent = 0;
         pop_percent = 50;
+        resume_cut = round % 2 == 1;
         wait_cycles(int'($urandom_range(50, 300)));
         link_down();
         @(negedge clk);
@@ -618,6 +748,7 @@ module rtr_rx_buffer_tb;
         link_partner = 1'b0;
         frame_busy = 1'b0;
         reset_sync = 1'b1;
+        enable = 1'b0;
         wait_cycles(int'($urandom_range(1, 10)));
         @(negedge clk);
         reset_sync = 1'b0;
@@ -630,11 +761,13 @@ module rtr_rx_buffer_tb;
         check_lanes = 1'b1;
         link_partner = 1'b1;
         link_up_again();
-        wait_cycles(4);
-        if (credits_received == 0) begin
-          fail("no credit within four cycles of the link coming up after reset");
+        wait_cycles(int'($urandom_range(2, 12)));
+        if (credits_received != 0) begin
+          fail("a credit returned after reset before enable");
         end
+        set_enable(1'b1, 1'b1);
       end
+      resume_cut = 1'b0;
       drain(1000);
       report("reset");
     end
