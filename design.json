@@ -67,7 +67,8 @@
       "+test=axi",
       "+test=odd_lengths",
       "+test=turns",
-      "+test=ready_reset"
+      "+test=ready_reset",
+      "+test=shared_lanes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -155,4 +155,71 @@ specification carries the fix of every finding below.
      - medium
      - Not fixed in this revision. Serving the other input of the locked
        output in the shared cycles, or a stated pop rule, would fix it.
-     - none yet, listed in the bench's known limits
+     - ``+test=shared_lanes``, which fails at 680 flits a kcycle and is
+       listed as open
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, after the RTL was written,
+gave five more cases. Each was then run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - After a lone core reset the routing registers are back at their reset
+       values, but the receive buffers advertise their space and ``inj_ready``
+       rises as soon as the links are up. A neighbour's packet for this node is
+       then forwarded instead of ejected, or put on the wrong VC at a dateline,
+       before software can restore the registers.
+     - high
+     - A ``CONTROL.ENABLE`` bit in the core domain, cleared by core reset.
+       Until software sets it, no receive buffer returns a credit and
+       ``inj_ready`` stays low. Software writes the routing registers first.
+     - ``+test=core_reset``, ``+test=axi``, ``+test=ready_reset``, the receive
+       and host buffer unit benches
+   * - R-2
+     - The rest of a packet cut by a link failure or a core reset arrives later
+       without its head, for example from a host that was not told of the core
+       reset and goes on with flit 6. The buffer took the first body flit as a
+       head, so a data word became a route.
+     - high
+     - Each link and the injection port expect a head after a reset, on link
+       up and after each tail. A body flit that arrives there is dropped and
+       counted as an error, and on a link its credit is returned.
+     - ``+test=errors``, the receive and host buffer unit benches
+   * - R-3
+     - The receiver advertises its space once, when its ``rx_up`` rises, and the
+       sender ignores credits while its ``tx_up`` is low. If the receiver's end
+       comes up first, the early credits are lost for good, and a VC left with
+       fewer than 17 credits never sends a long packet.
+     - medium
+     - A link-layer rule in the interface note: the sender's ``tx_up`` rises at
+       the same edge as the receiver's ``rx_up`` or earlier.
+     - ``+test=link_down`` (sender's side 50 cycles ahead in both
+       directions), the link credit model check
+   * - R-4
+     - With the injection reserve on, a slice that takes every freed entry of a
+       turn buffer keeps its free count at one. The reserve masks the injected
+       request at each packet boundary, and round-robin grants the slice again,
+       so injection waits as long as network traffic lasts.
+     - medium
+     - A rule for the ECO: once round-robin reaches a waiting injected packet
+       that the reserve masks, no new network packet is granted until two
+       entries are free, and injection goes next.
+     - not built yet; the ``reserve_fairness`` run is planned with the ECO
+   * - R-5
+     - With one holding register a VC, odd-length packets that alternate VCs
+       from one input toward one output leave an empty cycle at each VC switch
+       (971 flits in 1,000 cycles).
+     - high
+     - Already handled by three holding words a VC (row L-1).
+     - ``+test=workload`` (both VCs of ``rx_zm`` with 17-flit packets for
+       ``tx_zp``, 1,000 a kcycle), ``+test=odd_lengths``

@@ -406,22 +406,26 @@ Outline
 The outline is 4:3, taller than wide, and fits the slot between the receive and
 transmit link layers. It is set from a starting utilization of 46%, counted as
 standard cells and SRAMs over the core. The plan estimated 8,000 um2 of cells,
-which gave a core of 196 x 261 um. The first synthesis (run 001) replaced the
-estimate:
+which gave a core of 196 x 261 um. The first synthesis (run 001) gave 12,129 um2
+of cells and a core of 212.49 x 283.23 um. The RTL was frozen at commit
+``b25e416``, and the outline is now derived from its synthesis:
 
 ===================================== ==============
-item                                  area
+item                                  value
 ===================================== ==============
-standard cells, first synthesis       12,129 um2
+cells, frozen RTL                     83,223
+registers                             31,643
+standard cells                        13,174 um2
 SRAMs, 10 x 33.25 x 46.8 um           15,561 um2
-cells and SRAMs                       27,690 um2
-core at 46%                           60,195 um2
+cells and SRAMs                       28,735 um2
+core at 46%                           62,467 um2
+core, whole sites and rows            216.486 x 288.630 um (62,484 um2, 45.99%)
+die, with a 5.94 um ring margin       228.366 x 300.510 um (68,626 um2)
 ===================================== ==============
 
-The core is 212.49 x 283.23 um (sqrt(60,195 x 3/4) = 212.5 um wide, rounded to
-whole sites and rows), and the die adds a 5.94 um margin for the supply ring.
-The third holding word a VC (review row L-1) adds about 1,470 um2 of cells, so
-the outline is derived again from the synthesis of the frozen RTL.
+The core width is sqrt(62,467 x 3/4) = 216.45 um, rounded up to 4,009 sites of
+0.054 um, and the height is 4/3 of it rounded up to 1,069 rows of 0.27 um. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Bands and columns
 ~~~~~~~~~~~~~~~~~
@@ -555,44 +559,59 @@ Each run is selected with ``+test=NAME``.
 run                  what it checks
 ==================== ============================================================
 ``workload``         saturated traffic that turns at every slice, with credits
-                     and ``ej_ready`` always available. Prints ``FIGURE
-                     min_flits_per_kcycle N``, the fewest flits that any output
-                     port or turn buffer moved in a 1,000-cycle window of steady
-                     traffic, which must be 1,000. Gives the activity for power.
+                     and ``ej_ready`` always available, and a phase with both VCs
+                     of ``rx_zm`` backlogged with 17-flit packets for ``tx_zp``.
+                     Prints ``FIGURE min_flits_per_kcycle N``, the fewest flits
+                     that any output port or turn buffer moved in a 1,000-cycle
+                     window of steady traffic, which must be 1,000. Gives the
+                     activity for power.
 ``latency``          uncontended packets on every path with zero to three turns,
                      host to link, link to host and own node. Prints ``FIGURE
                      latency_margin_cycles N``, the smallest budget minus
                      measured latency, which must be 0 or more.
 ``core_reset``       core reset alone in mid-traffic, with the link partners
-                     taking the links down and up and the host going on with
-                     its cut packet. No credit and no injection before
-                     ``ENABLE`` is set again, no overrun, discarded and
-                     headless flits accounted, every link recovered.
+                     taking the links down and up. For 200 cycles before
+                     ``ENABLE`` no credit on any link and ``inj_ready`` low while
+                     every neighbour and the host hold a packet for this node. A
+                     write taken at ``m + 3`` is applied. After the node is
+                     configured as (3,2,1,0) and enabled, every waiting packet is
+                     ejected and each link gets its 64 credits a VC back.
 ``cfg_reset``        configuration reset alone in mid-traffic. Every packet
                      delivered to the right port, routing registers unchanged.
-``link_updown``      each receive and transmit link down and up inside a packet.
-                     Filler completion, error count and credit advertisement,
-                     and the rest of a cut packet sent on after the link is
-                     back, which is dropped.
-``protocol_errors``  every error class of the interface note and its counter.
+``link_down``        each receive and transmit link down and up inside a packet.
+                     Filler completion, error count and credit advertisement.
+                     Link up with the sender's side 50 cycles ahead of the
+                     receiver's in both directions, where 64 flits a VC must go
+                     back to back.
+``errors``           every error class of the interface note and its counter,
+                     and headless flits after link up and after a core reset, on
+                     a link and on the host port, which are dropped, counted and
+                     their credits returned.
 ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                      duplication, order kept.
 ``axi``              every register, response, strobe and the write-before-read
-                     rule.
-``dr3_odd_vc``       odd-length packets alternating between VCs under backlog at
-                     full rate. No loss, order kept, one flit a cycle.
-``dr1_turns``        back-to-back 17-flit packets through each turn at one flit
+                     rule. ``CONTROL``, and ``ENABLE`` cleared while idle, with
+                     no credit and no injection until it is set again.
+``odd_lengths``      odd-length packets alternating between VCs under backlog at
+                     full rate. No loss, order kept, one flit a cycle. A lone tail
+                     in a pairing register on every link VC and the host.
+``turns``            back-to-back 17-flit packets through each turn at one flit
                      a cycle.
-``reset_ready``      each reset asserted while a transfer is offered on its
+``ready_reset``      each reset asserted while a transfer is offered on its
                      ports, an access in the first cycle after each reset, and
-                     ``ENABLE`` cleared and set under traffic, with the first
-                     and last credit and injection transfer at their edges.
+                     the first injection transfer at ``w + 3`` after ``ENABLE``
+                     is set.
+``shared_lanes``     two outputs of the X slice hold the two lanes of ``rx_xm``
+                     (VC0 continuing to ``tx_xp``, VC1 turning into Y) while turn
+                     buffer X feeds ``tx_xp`` from the host. ``tx_xp`` must move
+                     1,000 flits in 1,000 cycles. Prints ``FIGURE
+                     shared_lanes_flits_per_kcycle N``.
 ==================== ============================================================
 
 Sign-off runs the testbench on the RTL and on the netlists, with mutants from
 the first passing testbench and coverage from RTL freeze on. A surviving mutant
 leads to a better test. The receive buffer also has a unit bench,
-which runs the pattern of ``dr3_odd_vc`` at the buffer ports.
+which runs the pattern of ``odd_lengths`` at the buffer ports.
 
 Short project scripts cover what the sign-off command does not. A scan shift
 simulation of the stitched netlist passes a pattern through each chain. A

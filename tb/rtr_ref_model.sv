@@ -29,6 +29,7 @@ package rtr_ref_model;
   localparam bit [11:0] ADDR_RING_SIZE   = 12'h014;
   localparam bit [11:0] ADDR_DATELINE    = 12'h018;
   localparam bit [11:0] ADDR_INJ_RESERVE = 12'h01C;
+  localparam bit [11:0] ADDR_CONTROL     = 12'h020;
   localparam bit [11:0] ADDR_RX_FLITS    = 12'h100;
   localparam bit [11:0] ADDR_INJ_FLITS   = 12'h120;
   localparam bit [11:0] ADDR_TX_FLITS    = 12'h140;
@@ -38,6 +39,7 @@ package rtr_ref_model;
 
   localparam bit [31:0] ID_VALUE         = 32'h5254_0001;
   localparam bit [31:0] RING_SIZE_RESET  = 32'h0101_0101;
+  localparam bit [31:0] CONTROL_ENABLE   = 32'h0000_0001;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -160,7 +162,8 @@ package rtr_ref_model;
 
   // FRAMING
   // The router frames by the length field. Each flit is checked against that
-  // framing and counts at most one protocol error.
+  // framing and counts at most one protocol error. A flit without the head
+  // bit where a head is due is dropped and leaves the framing where it was.
   class framer;
     bit busy;
     int length;
@@ -174,27 +177,32 @@ package rtr_ref_model;
       vc = 0;
     endfunction
 
+    // after a core reset, a link rising, a tail or a filled packet
     function void clear();
       busy = 0;
     endfunction
 
     function bit take(bit vc_in, bit head_in, bit tail_in, bit [4:0] length_field, bit check_vc,
-                      output bit head, output bit tail);
+                      output bit head, output bit tail, output bit dropped);
       bit error;
       error = 0;
+      dropped = 0;
+      head = 0;
+      tail = 0;
+      if (!busy && !head_in) begin
+        dropped = 1;
+        return 1;
+      end
       if (!busy) begin
         head = 1;
         count = 1;
         vc = vc_in;
         length = int'(length_field);
-        if (!head_in)
-          error = 1;
         if (length == 0 || length > MAX_LENGTH) begin
           error = 1;
           length = 1;
         end
       end else begin
-        head = 0;
         count++;
         if (head_in)
           error = 1;
@@ -215,7 +223,7 @@ package rtr_ref_model;
     word = {addr[11:2], 2'b00};
     case (word)
       ADDR_ID, ADDR_STATUS, ADDR_INJ_RESERVE: return REG_RO;
-      ADDR_COORD, ADDR_RING_SIZE, ADDR_DATELINE: return REG_RW;
+      ADDR_COORD, ADDR_RING_SIZE, ADDR_DATELINE, ADDR_CONTROL: return REG_RW;
       ADDR_INJ_FLITS, ADDR_EJ_FLITS, ADDR_INJ_ERRORS: return REG_RW;
       default: ;
     endcase

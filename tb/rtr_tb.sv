@@ -12,6 +12,8 @@ module rtr_tb;
   localparam config_t CONFIG_A = '{coord: 32'h07_00_03_02, ring_size: 32'h08_07_06_05, dateline: 32'h06_04_02_02};
   localparam config_t CONFIG_B = '{coord: 32'h00_04_00_03, ring_size: 32'h05_06_07_08, dateline: 32'h04_04_00_01};
   localparam config_t CONFIG_C = '{coord: 32'h02_01_04_06, ring_size: 32'h06_05_08_07, dateline: 32'h02_00_04_05};
+  // Node (3, 2, 1, 0), written only after a core reset with packets for it waiting.
+  localparam config_t CONFIG_D = '{coord: 32'h00_01_02_03, ring_size: 32'h05_06_07_08, dateline: 32'h01_03_05_02};
 
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int IDLE = -2;             // flow entry: source stays quiet
@@ -253,9 +255,13 @@ module rtr_tb;
   // RESET WINDOWS
   // Edges follow the reset table of the interface. k is the first edge that
   // samples the pin low and m the first that samples it high again. Ready
-  // outputs are low from k + 3 to m + 3 and high at m + 4. Logic is cleared at
-  // k + 3, so other outputs are low from k + 4 to m + 3.
+  // outputs are low from k + 3 to m + 3. Logic is cleared at k + 3, so other
+  // outputs are low from k + 4 to m + 3. ENABLE is cleared with the logic,
+  // and inj_ready follows it from the second edge after it changes.
   always @(posedge core_clk) begin
+    if (judge && inj_ready === 1'b1 && !(enabled && cycle >= enable_edge + 3) &&
+        !(!enabled && cycle <= disable_edge + 2))
+      fail("inj_ready high while ENABLE is 0");
     if (judge && core_k != 0) begin
       if (cycle >= core_k + 3 && (core_m == 0 || cycle <= core_m + 3) && inj_ready !== 1'b0)
         fail($sformatf("inj_ready high at edge k+%0d of a core reset", cycle - core_k));
@@ -269,8 +275,6 @@ module rtr_tb;
         if (ej_valid !== 1'b0)
           fail("ej_valid high in core reset");
       end
-      if (core_m != 0 && cycle == core_m + 4 && inj_ready !== 1'b1)
-        fail("inj_ready not high at edge m+4 after a core reset");
     end
   end
 
@@ -300,6 +304,8 @@ module rtr_tb;
       judge = 1;
       core_reset_packets(core_k + 2);
       cfg = CONFIG_RESET;
+      enabled = 0;
+      disable_edge = cycle;
       for (int link = 0; link < 8; link++) begin
         rx_credit_sum_only[link] = 0;
         rx_undefined[link] = 0;
@@ -310,6 +316,16 @@ module rtr_tb;
       clear_counters();
       counting = 1;
       core_run_edge = core_m + 3;
+    end
+    if (control_write_edge != 0 && cycle == control_write_edge + 4) begin
+      if (!core_in_reset && control_write_value != enabled) begin
+        enabled = control_write_value;
+        if (enabled)
+          enable_edge = cycle;
+        else
+          disable_edge = cycle;
+      end
+      control_write_edge = 0;
     end
   end
 
@@ -407,6 +423,17 @@ module rtr_tb;
       fail($sformatf("AXI read %h: %h, expected %h", addr, data, value));
   endtask
 
+  // The write response may come before the edge at which ENABLE changes, so
+  // the bench waits for that edge before it reads the register back.
+  task automatic set_enable(bit value);
+    axi_write_expect(ADDR_CONTROL, {31'h0, value}, 4'hF, RESP_OKAY);
+    wait_core_edge(u_axi.write_edge + 5);
+    if (enabled != value)
+      fail($sformatf("bench: ENABLE write of %0d not applied", value));
+    axi_read_expect(ADDR_CONTROL, {31'h0, value}, RESP_OKAY);
+  endtask
+
+  // Routing registers first, then ENABLE, as software must.
   task automatic configure(config_t c);
     axi_write_expect(ADDR_COORD, c.coord, 4'hF, RESP_OKAY);
     axi_write_expect(ADDR_RING_SIZE, c.ring_size, 4'hF, RESP_OKAY);
@@ -415,6 +442,7 @@ module rtr_tb;
     axi_read_expect(ADDR_COORD, c.coord, RESP_OKAY);
     axi_read_expect(ADDR_RING_SIZE, c.ring_size, RESP_OKAY);
     axi_read_expect(ADDR_DATELINE, c.dateline, RESP_OKAY);
+    set_enable(1);
   endtask
 
   task automatic check_counters();
@@ -445,6 +473,7 @@ module rtr_tb;
     axi_read_expect(ADDR_RING_SIZE, RING_SIZE_RESET, RESP_OKAY);
     axi_read_expect(ADDR_DATELINE, 32'h0, RESP_OKAY);
     axi_read_expect(ADDR_INJ_RESERVE, 32'h0, RESP_OKAY);
+    axi_read_expect(ADDR_CONTROL, 32'h0, RESP_OKAY);
     check_counters();
   endtask
 
@@ -571,6 +600,7 @@ module rtr_tb;
       "odd_lengths":  test_odd_lengths();
       "turns":        test_turns();
       "ready_reset":  test_ready_reset();
+      "shared_lanes": test_shared_lanes();
       default: begin
         fail($sformatf("unknown test %s", test));
         report();
@@ -621,11 +651,61 @@ module rtr_tb;
       wait_idle();
     end
 
+    // Both VCs of rx_zm backlogged with 17-flit packets for tx_zp, its only
+    // source, so the lanes take turns at each packet boundary.
+    same_input_vcs(moved);
+    $display("workload rx_zm VC0 and VC1 to tx_zp, flits in 1000 cycles: %0d", moved);
+    if (moved < least)
+      least = moved;
+
     // random outputs: injection into every dimension, every turn, contention
     all_flows(flows, ANY);
     run_traffic(1200, flows, 24, MAX_LENGTH);
     $display("FIGURE min_flits_per_kcycle %0d", least);
     finish_run();
+  endtask
+
+  // THROUGHPUT HELPERS
+  function automatic void keep_lane_fed(int src, int dst, int vc, int min_flits, int length = MAX_LENGTH);
+    packet p;
+    int flits;
+    flits = 0;
+    foreach (link_queue[src][vc][i])
+      flits += link_queue[src][vc][i].data.size();
+    while (flits < min_flits) begin
+      p = build(src, dst, length, vc);
+      force_vc(p, vc);
+      queue_packet(p);
+      flits += length;
+    end
+  endfunction
+
+  // tx_zp is held down until rx_zm is full on both VCs, and the window
+  // starts once the flow has settled.
+  task automatic same_input_vcs(output int moved);
+    bit feeding;
+    int unsigned start;
+    tx_up_request[LINK_ZP] = 0;
+    keep_lane_fed(LINK_ZM, LINK_ZP, 0, 80);
+    keep_lane_fed(LINK_ZM, LINK_ZP, 1, 80);
+    repeat (150) @(posedge core_clk);
+    tx_up_request[LINK_ZP] = 1;
+    feeding = 1;
+    fork
+      while (feeding) begin
+        @(posedge core_clk);
+        keep_lane_fed(LINK_ZM, LINK_ZP, 0, 40);
+        keep_lane_fed(LINK_ZM, LINK_ZP, 1, 40);
+      end
+      begin
+        repeat (200) @(posedge core_clk);
+        start = out_flits[LINK_ZP];
+        repeat (1000) @(posedge core_clk);
+        moved = int'(out_flits[LINK_ZP] - start);
+        feeding = 0;
+      end
+    join
+    wait_idle();
   endtask
 
   // LATENCY
@@ -675,10 +755,16 @@ module rtr_tb;
   endtask
 
   // CORE RESET
+  // After a core reset the router returns no credit and takes no flit until
+  // ENABLE is set. Every neighbour and the host hold a packet for node D,
+  // which this node becomes only when configured, so each one must be
+  // ejected and none may move before.
   task automatic test_core_reset();
     int flows[PORTS];
-    packet first[$];
-    bit [31:0] data;
+    packet waiting[$];
+    packet p;
+    int planned_m;
+    int taken_at;
     bit [1:0] resp;
     start_up(CONFIG_B);
     all_flows(flows, ANY);
@@ -698,16 +784,40 @@ module rtr_tb;
     axi_write_expect(ADDR_DATELINE, 32'h0101_0101, 4'hF, expected_resp(ADDR_DATELINE, 1));
     axi_read_expect(counter_addr(CNT_RX_FLITS + LINK_YM), 32'h0, expected_resp(counter_addr(CNT_RX_FLITS + LINK_YM), 1));
     axi_read_expect(ADDR_INJ_RESERVE, 32'h0, expected_resp(ADDR_INJ_RESERVE, 1));
+    axi_write_expect(ADDR_CONTROL, CONTROL_ENABLE, 4'hF, expected_resp(ADDR_CONTROL, 1));
+    axi_read_expect(ADDR_CONTROL, 32'h0, expected_resp(ADDR_CONTROL, 1));
 
-    // Packets for the first cycle after the reset: a head on offer at the
-    // host, and one on each link for its first credit. All go to (0, 0, 0, 0)
-    // and eject, since the ring sizes are back to 1.
-    for (int link = 0; link < 8; link++)
-      first.push_back(send(link, HOST, 1));
-    first.push_back(send_home(HOST, 3));
-    release_core_reset();
+    for (int link = 0; link < 8; link++) begin
+      p = make_packet(link, CONFIG_D.coord, link % 2, 2 * link + 1);
+      queue_packet(p);
+      waiting.push_back(p);
+    end
+    p = make_packet(HOST, CONFIG_D.coord, 0, 3);
+    queue_packet(p);
+    waiting.push_back(p);
+
+    // Release so that m is a cfg edge, with a COORD write offered for that
+    // edge. The core side then takes it at m + 3, the first edge at which
+    // the logic runs, and must apply it.
+    wait_cfg_edge(cfg_cycle + 1);
+    planned_m = cycle + 4;
     fork
       begin
+        @(negedge core_clk);
+        u_axi.write(ADDR_COORD, CONFIG_D.coord, 4'hF, resp);
+        taken_at = u_axi.write_edge + 3;
+        $display("core reset: COORD write taken at edge m + %0d, response %b", taken_at - core_m, resp);
+        if (taken_at != core_m + 3)
+          fail($sformatf("bench: COORD write taken at edge m + %0d, meant for m + 3", taken_at - core_m));
+        if (resp !== ((taken_at <= core_m + 2) ? RESP_SLVERR : RESP_OKAY))
+          fail($sformatf("COORD write taken at edge m + %0d: response %b", taken_at - core_m, resp));
+        axi_read_expect(ADDR_COORD, (taken_at <= core_m + 2) ? 32'h0 : CONFIG_D.coord, RESP_OKAY);
+        axi_read_expect(ADDR_CONTROL, 32'h0, RESP_OKAY);
+      end
+      begin
+        wait_core_edge(planned_m - 1);
+        release_core_reset();
+
         // even receive links rise before the logic runs, the rest after
         wait_core_edge(core_m + 1);
         for (int link = 0; link < 8; link += 2)
@@ -719,28 +829,25 @@ module rtr_tb;
         for (int link = 0; link < 8; link++)
           tx_up_request[link] = 1;
       end
-      begin
-        wait_core_edge(core_m + 4);
-        @(negedge core_clk);
-        if (u_host.last_accept != core_m + 4)
-          fail($sformatf("injection: first transfer after core reset at edge m+%0d, expected m+4",
-                         u_host.last_accept - core_m));
-      end
-      begin
-        // AXI read with its address offered for the first cfg edge from m + 4
-        while (cycle < core_m + 2)
-          @(posedge cfg_clk);
-        @(negedge core_clk);
-        u_axi.read(ADDR_RING_SIZE, data, resp);
-        if (resp !== RESP_OKAY || data !== RING_SIZE_RESET)
-          fail($sformatf("first AXI read after core reset: %h response %b", data, resp));
-      end
     join
-    foreach (first[i])
-      wait_done(first[i], 300);
-    wait_idle();
 
-    configure(CONFIG_B);
+    // Unconfigured: the reset windows and the link models fail any credit
+    // or inj_ready seen here.
+    wait_core_edge(core_m + 200);
+    foreach (waiting[i])
+      if (waiting[i].state != QUEUED)
+        fail($sformatf("packet %0d from %s moved before ENABLE was set", waiting[i].id, port_name(waiting[i].src)));
+    if (!inj_valid)
+      fail("bench: no head on offer at the host while ENABLE is 0");
+
+    configure(CONFIG_D);
+    foreach (waiting[i])
+      wait_done(waiting[i], 300);
+    wait_idle();
+    repeat (80) @(posedge core_clk);
+    check_credits();
+    check_counters();
+
     run_traffic(400, flows, 30, MAX_LENGTH);
     finish_run();
   endtask
@@ -771,6 +878,7 @@ module rtr_tb;
         axi_read_expect(ADDR_RING_SIZE, CONFIG_C.ring_size, RESP_OKAY);
         axi_read_expect(ADDR_DATELINE, CONFIG_C.dateline, RESP_OKAY);
         axi_read_expect(ADDR_STATUS, expected_status(), RESP_OKAY);
+        axi_read_expect(ADDR_CONTROL, CONTROL_ENABLE, RESP_OKAY);
         axi_write_expect(ADDR_COORD, CONFIG_C.coord, 4'hF, RESP_OKAY);
       end
     join
@@ -821,6 +929,92 @@ module rtr_tb;
     wait_idle();
   endtask
 
+  // SKEWED LINK UP
+  // The sender's end of a link comes up 50 cycles before the receiver's, on
+  // rx_zm with the bench sending and on tx_zp with the router sending. Z
+  // has no dateline at this node, so each VC keeps its number through it.
+  // Each VC gets 64 flits (3 x 17 + 13), which go back to back only if all
+  // 64 credits were counted. The reverse order, rx_up before the sender's
+  // tx_up, is outside the link-up rule and is not run.
+  function automatic int burst_span(packet burst[$], bit at_output);
+    int first;
+    int last;
+    int count;
+    first = 1 << 30;
+    last = 0;
+    count = 0;
+    foreach (burst[i]) begin
+      for (int j = 0; j < burst[i].length; j++) begin
+        int at;
+        at = at_output ? burst[i].out_cycles[j] : burst[i].in_cycles[j];
+        if (at < first)
+          first = at;
+        if (at > last)
+          last = at;
+        count++;
+      end
+    end
+    return last - first + 1 - count;
+  endfunction
+
+  task automatic skewed_up_case();
+    int lengths[4];
+    packet burst[$];
+    packet p;
+    int waited;
+    int idle;
+    lengths = '{17, 17, 17, 13};
+    wait_idle();
+    rx_up_request[LINK_ZM] = 0;
+    tx_up_request[LINK_ZP] = 0;
+    repeat (10) @(posedge core_clk);
+
+    // bench sending: tx_zp stays down, so the 128 flits fill rx_zm
+    for (int i = 0; i < 4; i++)
+      for (int vc = 0; vc < 2; vc++) begin
+        p = build(LINK_ZM, LINK_ZP, lengths[i], vc);
+        force_vc(p, vc);
+        queue_packet(p);
+        burst.push_back(p);
+      end
+    repeat (50) @(posedge core_clk);
+    rx_up_request[LINK_ZM] = 1;
+    foreach (burst[i]) begin
+      waited = 0;
+      while (burst[i].state != INSIDE && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (burst[i].state != INSIDE) begin
+        fail($sformatf("skewed up: packet %0d of the burst into rx_zm took %0d of %0d flits", i,
+                       burst[i].in_cycles.size(), burst[i].length));
+        return;
+      end
+    end
+    idle = burst_span(burst, 0);
+    $display("skewed up: rx_zm took 128 flits with %0d idle cycles", idle);
+    if (idle != 0)
+      fail($sformatf("skewed up: the 128 flits into rx_zm had %0d idle cycles", idle));
+
+    // Router sending: the partner pays 64 credits a VC from 50 cycles after
+    // tx_zp rises and frees no entry until the burst is out.
+    tx_credit_start[LINK_ZP] = 52;
+    tx_release_hold[LINK_ZP] = 1;
+    tx_up_request[LINK_ZP] = 1;
+    foreach (burst[i]) begin
+      wait_done(burst[i], 400);
+      if (burst[i].state != DONE)
+        return;
+    end
+    idle = burst_span(burst, 1);
+    $display("skewed up: tx_zp sent 128 flits with %0d idle cycles", idle);
+    if (idle != 0)
+      fail($sformatf("skewed up: the 128 flits out of tx_zp had %0d idle cycles", idle));
+    tx_release_hold[LINK_ZP] = 0;
+    tx_credit_start[LINK_ZP] = 2;
+    wait_idle();
+  endtask
+
   task automatic test_link_down();
     int flows[PORTS];
     start_up(CONFIG_A);
@@ -861,12 +1055,28 @@ module rtr_tb;
     $display("link down: %0d packets cut on receive links, %0d on transmit links", rx_cuts, tx_cuts);
     if (rx_cuts != 5 || tx_cuts != 4)
       fail("bench: a link went down outside a packet where a cut was meant");
+    skewed_up_case();
     all_flows(flows, ANY);
     run_traffic(500, flows, 30, MAX_LENGTH);
     finish_run();
   endtask
 
   // PROTOCOL ERRORS
+  // Headless flits count their own errors as they are sent.
+  task automatic dropped_packet(packet p);
+    int waited;
+    p.headless = 1;
+    queue_packet(p);
+    waited = 0;
+    while (p.in_cycles.size() < p.data.size() && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (p.in_cycles.size() < p.data.size())
+      fail($sformatf("bench: headless flits from %s not all sent", port_name(p.src)));
+    repeat (10) @(posedge core_clk);
+  endtask
+
   task automatic error_packet(packet p, int count);
     for (int i = 0; i < count; i++)
       count_event((p.src == HOST) ? CNT_INJ_ERRORS : CNT_RX_ERRORS + p.src);
@@ -877,15 +1087,22 @@ module rtr_tb;
   task automatic test_errors();
     bit [4:0] bad_lengths[3];
     packet p;
+    packet rest;
+    packet front;
     packet fill[$];
     int flows[PORTS];
     int waited;
     start_up(CONFIG_B);
 
-    // framing on receive links
+    // A head without its head bit is dropped, and so is every flit after it
+    // up to the next head, each with one error.
     p = build(LINK_XM, LINK_XP, 4);
     p.sent_type[0][1] = 0;
-    error_packet(p, 1);
+    dropped_packet(p);
+    p = send(LINK_XM, LINK_XP, 3);
+    wait_done(p, 300);
+
+    // framing on receive links
     p = build(LINK_XM, LINK_XP, 5);
     p.sent_type[2][1] = 1;
     error_packet(p, 1);
@@ -927,7 +1144,7 @@ module rtr_tb;
     // injection types
     p = build(HOST, LINK_YP, 3);
     p.sent_type[0][1] = 0;
-    error_packet(p, 1);
+    dropped_packet(p);
     p = build(HOST, HOST, 4);
     p.sent_type[1][1] = 1;
     error_packet(p, 1);
@@ -938,6 +1155,33 @@ module rtr_tb;
     p.sent_type[0] = 2'b10;
     error_packet(p, 1);
     wait_idle();
+
+    // The link goes down inside a packet, which the router completes with
+    // fillers. When it is up again the sender goes on with the rest of the
+    // packet, and the router drops those flits.
+    p = send(LINK_YM, LINK_YP, MAX_LENGTH);
+    waited = 0;
+    while (p.in_cycles.size() < 6 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    rx_up_request[LINK_YM] = 0;
+    while (rx_up[LINK_YM])
+      @(posedge core_clk);
+    rest = headless_rest(p, p.in_cycles.size());
+    link_queue[LINK_YM][p.src_vc].push_front(rest);
+    repeat (12) @(posedge core_clk);
+    rx_up_request[LINK_YM] = 1;
+    wait_done(p, 300);
+    waited = 0;
+    while (rest.in_cycles.size() < rest.data.size() && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    p = send(LINK_YM, LINK_YP, MAX_LENGTH);
+    wait_done(p, 300);
+    wait_idle();
+    check_counters();
 
     // Overrun: with tx_zp down nothing leaves, so 64 flits fill VC0 of rx_zm
     // and the next flit has no entry.
@@ -967,16 +1211,37 @@ module rtr_tb;
     wait_idle();
     check_counters();
 
-    // a core reset ends the overrun, then every link carries traffic again
+    // The host stops after 5 flits of a 17-flit packet and the core resets,
+    // which also ends the overrun. The host then goes on with flits 6 to 17,
+    // which the router drops, and every link carries traffic again.
+    p = build(HOST, LINK_XP, MAX_LENGTH);
+    front = front_part(p, 5);
+    queue_packet(front);
+    waited = 0;
+    while (front.in_cycles.size() < 5 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (5) @(posedge core_clk);
     assert_core_reset();
     drop_queued(0);
     links_down();
+    rest = headless_rest(p, 5);
+    queue_packet(rest);
     repeat (20) @(posedge core_clk);
     release_core_reset();
     wait_core_edge(core_m + 3);
     links_up(6);
     repeat (70) @(posedge core_clk);
     configure(CONFIG_B);
+    waited = 0;
+    while (rest.in_cycles.size() < rest.data.size() && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    p = send(HOST, LINK_XP, MAX_LENGTH);
+    wait_done(p, 300);
+    check_counters();
     all_flows(flows, ANY);
     run_traffic(400, flows, 30, MAX_LENGTH);
     finish_run();
@@ -1075,7 +1340,9 @@ module rtr_tb;
     bit [1:0] rresp;
     bit [11:0] unmapped[12];
     int flows[PORTS];
-    unmapped = '{12'h008, 12'h00C, 12'h020, 12'h0FC, 12'h124, 12'h13C, 12'h164, 12'h17C, 12'h1A4, 12'h1FC,
+    packet p;
+    packet host_packet;
+    unmapped = '{12'h008, 12'h00C, 12'h024, 12'h0FC, 12'h124, 12'h13C, 12'h164, 12'h17C, 12'h1A4, 12'h1FC,
                  12'h200, 12'hFFC};
     start_up(CONFIG_A, 1);
 
@@ -1106,6 +1373,10 @@ module rtr_tb;
       coord_value = apply_strobes(coord_value, value, 4'(strobes));
       axi_read_expect(ADDR_COORD, coord_value, RESP_OKAY);
     end
+    axi_write_expect(ADDR_CONTROL, 32'hFFFF_FFFE, 4'hE, RESP_OKAY);
+    axi_read_expect(ADDR_CONTROL, CONTROL_ENABLE, RESP_OKAY);
+    axi_write_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    axi_read_expect(ADDR_CONTROL, CONTROL_ENABLE, RESP_OKAY);
     u_axi.order_mode = 3;
     for (int counter = 0; counter < COUNTERS; counter++) begin
       value = $urandom;
@@ -1145,6 +1416,26 @@ module rtr_tb;
     wait_idle();
     check_counters();
 
+    // With ENABLE cleared a sender that holds credits may still send, and
+    // its flits are forwarded, but no credit comes back and the host port
+    // takes nothing until ENABLE is set again.
+    set_enable(0);
+    p = send(LINK_YM, LINK_YP, 9);
+    host_packet = send(HOST, LINK_ZP, 4);
+    wait_done(p, 300);
+    repeat (40) @(posedge core_clk);
+    if (rx_credits_seen[LINK_YM][p.src_vc] != VC_CREDITS - 9)
+      fail($sformatf("rx_ym: sender holds %0d VC%0d credits with ENABLE cleared, expected %0d",
+                     rx_credits_seen[LINK_YM][p.src_vc], p.src_vc, VC_CREDITS - 9));
+    if (host_packet.state != QUEUED)
+      fail("injection: flit taken with ENABLE cleared");
+    set_enable(1);
+    wait_done(host_packet, 300);
+    repeat (20) @(posedge core_clk);
+    if (rx_credits_seen[LINK_YM][p.src_vc] != VC_CREDITS)
+      fail($sformatf("rx_ym: sender holds %0d VC%0d credits after ENABLE was set again",
+                     rx_credits_seen[LINK_YM][p.src_vc], p.src_vc));
+
     // STATUS follows the links
     rx_up_request[LINK_XM] = 0;
     rx_up_request[LINK_ZP] = 0;
@@ -1165,6 +1456,8 @@ module rtr_tb;
     axi_write_expect(ADDR_COORD, 32'h0101_0101, 4'hF, expected_resp(ADDR_COORD, 1));
     axi_read_expect(counter_addr(CNT_TX_FLITS), 32'h0, expected_resp(counter_addr(CNT_TX_FLITS), 1));
     axi_write_expect(counter_addr(CNT_INJ_ERRORS), 32'h5, 4'hF, expected_resp(counter_addr(CNT_INJ_ERRORS), 1));
+    axi_write_expect(ADDR_CONTROL, CONTROL_ENABLE, 4'hF, expected_resp(ADDR_CONTROL, 1));
+    axi_read_expect(ADDR_CONTROL, 32'h0, expected_resp(ADDR_CONTROL, 1));
     release_core_reset();
     wait_core_edge(core_m + 3);
     links_up(6);
@@ -1202,6 +1495,30 @@ module rtr_tb;
     queue_packet(p);
   endfunction
 
+  // LONE TAIL
+  // The output is down, so the head waits in the lane and the tail stays
+  // alone in a pairing register. Nothing follows it on that VC, so it must
+  // leave from there once the output comes up. The host packet is longer
+  // because turn buffer X takes its first four flits.
+  task automatic lone_tail(int src, int dst, int vc, int length);
+    packet p;
+    int waited;
+    tx_up_request[dst] = 0;
+    repeat (4) @(posedge core_clk);
+    p = build(src, dst, length, vc);
+    if (src != HOST)
+      force_vc(p, vc);
+    queue_packet(p);
+    waited = 0;
+    while (p.in_cycles.size() < length && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (6) @(posedge core_clk);
+    tx_up_request[dst] = 1;
+    wait_done(p, 60);
+  endtask
+
   task automatic test_odd_lengths();
     localparam int WINDOW = 1500;
     int unsigned start_counts[PORTS];
@@ -1219,6 +1536,12 @@ module rtr_tb;
     next_vc = '{0, 0};
     void'($value$plusargs("pattern=%d", pattern));
     start_up(CONFIG_B);
+
+    for (int link = 0; link < 8; link++)
+      for (int vc = 0; vc < 2; vc++)
+        lone_tail(link, link ^ 1, vc, 2);
+    lone_tail(HOST, LINK_XP, 0, 6);
+    wait_idle();
 
     // outputs down, so the receive buffers fill
     tx_up_request[LINK_XP] = 0;
@@ -1275,6 +1598,73 @@ module rtr_tb;
     finish_run();
   endtask
 
+  // SHARED BUFFER LANES
+  // rx_xm VC0 carries 17-flit packets on to tx_xp and VC1 17-flit packets
+  // that turn into Y, while the host keeps turn buffer X full of packets for
+  // tx_xp. When tx_xp holds a VC0 packet and the turn queue a VC1 packet, the
+  // two outputs share the buffer's one pop a cycle. tx_xp has two backlogged
+  // sources and credits, so it must move a flit every cycle, and the buffer
+  // must pop every cycle. The turn flow shares the link input with VC0 and
+  // has no rate of its own to meet.
+  task automatic test_shared_lanes();
+    localparam int WINDOW = 1000;
+    int unsigned start_out[PORTS];
+    int unsigned start_path[PORTS][PORTS];
+    int unsigned start_in;
+    int tx_xp_moved;
+    int from_vc0;
+    int from_host;
+    int turned;
+    int taken;
+    int vc0_length;
+    int vc1_length;
+    int host_length;
+    bit feeding;
+    // With 17 flits on all three flows the two outputs fall into step and
+    // never hold both lanes at once, so the turning packets are shorter.
+    vc0_length = MAX_LENGTH;
+    vc1_length = 11;
+    host_length = MAX_LENGTH;
+    void'($value$plusargs("vc0_length=%d", vc0_length));
+    void'($value$plusargs("vc1_length=%d", vc1_length));
+    void'($value$plusargs("host_length=%d", host_length));
+    start_up(CONFIG_B);
+    feeding = 1;
+    fork
+      while (feeding) begin
+        @(posedge core_clk);
+        keep_lane_fed(LINK_XM, LINK_XP, 0, 40, vc0_length);
+        keep_lane_fed(LINK_XM, LINK_YP, 1, 40, vc1_length);
+        while (queued_flits(HOST) < 40)
+          void'(send(HOST, LINK_XP, host_length));
+      end
+      begin
+        repeat (300) @(posedge core_clk);
+        start_out = out_flits;
+        start_path = path_flits;
+        start_in = expected_counter[CNT_RX_FLITS + LINK_XM];
+        repeat (WINDOW) @(posedge core_clk);
+        tx_xp_moved = int'(out_flits[LINK_XP] - start_out[LINK_XP]);
+        from_vc0 = int'(path_flits[LINK_XM][LINK_XP] - start_path[LINK_XM][LINK_XP]);
+        from_host = int'(path_flits[HOST][LINK_XP] - start_path[HOST][LINK_XP]);
+        turned = int'(path_flits[LINK_XM][LINK_YP] - start_path[LINK_XM][LINK_YP]);
+        taken = int'(expected_counter[CNT_RX_FLITS + LINK_XM] - start_in);
+        feeding = 0;
+      end
+    join
+    $display("shared lanes, flits in %0d cycles: tx_xp %0d (rx_xm VC0 %0d, host %0d), tx_yp %0d from rx_xm VC1,",
+             WINDOW, tx_xp_moved, from_vc0, from_host, turned);
+    $display("shared lanes: rx_xm popped %0d and took %0d", from_vc0 + turned, taken);
+    $display("FIGURE shared_lanes_flits_per_kcycle %0d", tx_xp_moved);
+    if (tx_xp_moved != WINDOW)
+      fail($sformatf("shared lanes: tx_xp moved %0d flits in %0d cycles with two backlogged sources",
+                     tx_xp_moved, WINDOW));
+    if (from_vc0 + turned < WINDOW - 2 * MAX_LENGTH)
+      fail($sformatf("shared lanes: rx_xm popped %0d flits in %0d cycles with both VCs backlogged",
+                     from_vc0 + turned, WINDOW));
+    finish_run();
+  endtask
+
   // TURNS AT FULL RATE
   // Back-to-back 17-flit packets through each turn. In each group every flow
   // has its own turn buffer and output. After the first two packets of a
@@ -1322,9 +1712,10 @@ module rtr_tb;
 
   // READY PORTS IN RESET
   // A transfer is offered on each ready port while its domain resets. The
-  // reset windows above check the ready outputs edge by edge, and the first
-  // transfer after each reset must be taken at m + 4. The AXI master holds
-  // its valid through the reset to show that nothing is taken from k + 3 on.
+  // reset windows above check the ready outputs edge by edge. After a core
+  // reset the first flit is taken three edges after ENABLE is set, and after
+  // a cfg reset the first AXI read at m + 4. The AXI master holds its valid
+  // through the reset to show that nothing is taken from k + 3 on.
   task automatic test_ready_reset();
     bit [31:0] data;
     bit [1:0] resp;
@@ -1342,12 +1733,14 @@ module rtr_tb;
         void'(send_home(HOST, 2));
       repeat (6 + round) @(posedge core_clk);
       release_core_reset();
-      wait_core_edge(core_m + 4);
-      @(negedge core_clk);
-      if (u_host.last_accept != core_m + 4)
-        fail($sformatf("injection: first transfer after core reset at edge m+%0d, expected m+4",
-                       u_host.last_accept - core_m));
+      wait_core_edge(core_m + 3);
       links_up(4);
+      repeat (10 + round) @(posedge core_clk);
+      u_host.first_accept = -1;
+      set_enable(1);
+      if (u_host.first_accept != enable_edge + 3)
+        fail($sformatf("injection: first transfer at edge %0d, ENABLE set at edge %0d", u_host.first_accept,
+                       enable_edge));
       wait_idle();
       configure(CONFIG_A);
     end

@@ -97,8 +97,13 @@ module rtr_tb_axi (
         aw_left = 0;
       if (w_left && wvalid && wready === 1'b1)
         w_left = 0;
-      if (current.write && !aw_left && !w_left && outcome.write_edge == 0)
+      if (current.write && !aw_left && !w_left && outcome.write_edge == 0) begin
         outcome.write_edge = cycle;
+        if ({current.waddr[11:2], 2'b00} == ADDR_CONTROL && current.strobes[0]) begin
+          control_write_edge = cycle;
+          control_write_value = current.data[0];
+        end
+      end
       if (ar_left && arvalid && arready === 1'b1) begin
         ar_left = 0;
         outcome.read_edge = cycle;

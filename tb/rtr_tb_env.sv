@@ -26,6 +26,7 @@ package rtr_tb_env;
     bit [1:0] sent_type[$];             // {head, tail} as sent
     bit sent_vc[$];                     // VC bit as sent on a link
     bit overrun;                        // sent without credits
+    bit headless;                       // no head where one is due, so every flit is dropped
     hop_t hop;
     bit [127:0] expect_data[$];         // flits as they must leave, fillers included
     state_t state;
@@ -42,6 +43,7 @@ package rtr_tb_env;
       dest = 0;
       length = 0;
       overrun = 0;
+      headless = 0;
       state = QUEUED;
       in_cycle = 0;
       lost_after = 0;
@@ -66,6 +68,14 @@ package rtr_tb_env;
   int core_k = 0;
   int core_run_edge = 0;
 
+  // ENABLE as applied in the core domain, with the edges at which it last
+  // changed. A CONTROL write takes effect 4 edges after its last handshake.
+  bit enabled = 0;
+  int enable_edge = 0;
+  int disable_edge = 0;
+  int control_write_edge = 0;
+  bit control_write_value = 0;
+
   // LINK PARTNER KNOBS
   bit rx_up_request[8] = '{default: 0};
   bit tx_up_request[8] = '{default: 0};
@@ -73,6 +83,8 @@ package rtr_tb_env;
   int tx_credit_delay[8] = '{default: 1};     // cycles a flit stays in the partner
   int tx_credit_jitter[8] = '{default: 0};
   bit tx_credit_hold[8] = '{default: 0};      // partner keeps every credit
+  bit tx_release_hold[8] = '{default: 0};     // partner pays what it owes but frees no entry
+  int tx_credit_start[8] = '{default: 2};     // cycles from tx_up to the partner's first credit
   bit rx_credit_sum_only[8] = '{default: 0};  // per-VC credit totals undefined after a VC error
   bit rx_undefined[8] = '{default: 0};        // after an overrun, until a core reset
   int rx_credits_seen[8][2] = '{default: '{default: 0}};   // partner counters
@@ -98,6 +110,7 @@ package rtr_tb_env;
   int next_id = 1;
   int delivered = 0;
   int unsigned out_flits[PORTS] = '{default: 0};
+  int unsigned path_flits[PORTS][PORTS] = '{default: '{default: 0}};   // [input][output]
   int rx_cuts = 0;
   int tx_cuts = 0;
 
@@ -270,6 +283,47 @@ package rtr_tb_env;
     return p;
   endfunction
 
+  // The flits of p from index first on, sent as if they began a packet. The
+  // router drops each one, so none may appear, and p's number in their data
+  // marks any that does.
+  function automatic packet headless_rest(packet p, int first);
+    packet rest;
+    rest = new();
+    rest.id = next_id++;
+    rest.src = p.src;
+    rest.src_vc = p.src_vc;
+    rest.dest = p.dest;
+    rest.headless = 1;
+    for (int i = first; i < p.data.size(); i++) begin
+      rest.data.push_back(p.data[i]);
+      rest.sent_type.push_back(p.sent_type[i]);
+      rest.sent_vc.push_back(p.sent_vc[i]);
+    end
+    rest.length = rest.data.size();
+    rest.expect_data = rest.data;
+    packets[rest.id] = rest;
+    return rest;
+  endfunction
+
+  // The first flits of p alone, as a host that stops inside a packet.
+  function automatic packet front_part(packet p, int count);
+    packet front;
+    front = new();
+    front.id = p.id;
+    front.src = p.src;
+    front.src_vc = p.src_vc;
+    front.dest = p.dest;
+    front.length = p.length;
+    for (int i = 0; i < count; i++) begin
+      front.data.push_back(p.data[i]);
+      front.sent_type.push_back(p.sent_type[i]);
+      front.sent_vc.push_back(p.sent_vc[i]);
+    end
+    front.expect_data = p.expect_data;
+    packets[p.id] = front;
+    return front;
+  endfunction
+
   // Puts a packet on a VC of the sender's choice, whatever its path upstream.
   function automatic void force_vc(packet p, int vc);
     p.src_vc = vc;
@@ -354,7 +408,7 @@ package rtr_tb_env;
   function automatic void head_sent(packet p, int at);
     int key;
     p.in_cycle = at;
-    if (p.overrun) begin
+    if (p.overrun || p.headless) begin
       p.state = DROPPED;
       return;
     end
@@ -367,6 +421,8 @@ package rtr_tb_env;
 
   function automatic void flit_sent(packet p, int index, int at);
     p.in_cycles.push_back(at);
+    if (p.headless)
+      count_event((p.src == HOST) ? CNT_INJ_ERRORS : CNT_RX_ERRORS + p.src);
     if (index == p.data.size() - 1 && p.state == SENDING)
       p.state = INSIDE;
   endfunction
@@ -427,6 +483,7 @@ package rtr_tb_env;
     if (head != (index == 0) || tail != (index == p.length - 1))
       fail($sformatf("%s: packet %0d flit %0d has head %0d tail %0d, length %0d", port_name(port), p.id, index, head, tail, p.length));
     p.out_cycles.push_back(at);
+    path_flits[p.src][port]++;
     receive_index[port] = index + 1;
     if (index + 1 == p.length) begin
       receiving[port] = null;

@@ -19,6 +19,7 @@ module rtr_tb_host (
   packet current = null;
   int index = 0;
   int last_accept = -1;                 // edge of the latest transfer
+  int first_accept = -1;                // edge of the first transfer since cleared
 
   // EJECTION STATE
   bit waiting = 0;
@@ -40,6 +41,8 @@ module rtr_tb_host (
     // transfer at this edge
     if (inj_valid && inj_ready === 1'b1) begin
       last_accept = cycle;
+      if (first_accept < 0)
+        first_accept = cycle;
       if (current == null) begin
         fail("bench: injection transfer with no packet");
       end else begin

@@ -60,6 +60,9 @@ module rtr_tb_link #(
       if (judge && $isunknown(rx_credit[vc])) begin
         fail($sformatf("rx_%s_credit[%0d] unknown", port_name(LINK), vc));
       end else if (judge && rx_credit[vc] === 1'b1) begin
+        // The credit outputs act on ENABLE two edges after it changes.
+        if (!(enabled && cycle >= enable_edge + 3) && !(!enabled && cycle <= disable_edge + 2))
+          fail($sformatf("rx_%s_credit[%0d] while ENABLE is 0", port_name(LINK), vc));
         if (rx_up) begin
           credits[vc]++;
           credits_since_up[vc]++;
@@ -76,12 +79,15 @@ module rtr_tb_link #(
     rx_credits_seen[LINK][1] = credits[1];
 
     // The router advertises every free entry, one a VC a cycle, starting
-    // within 4 cycles of the link rising or of the core leaving reset.
-    if (advertise_check && rx_up && !core_in_reset) begin
+    // within 4 cycles of the link rising or the core leaving reset, and two
+    // edges after ENABLE is set, whichever is last.
+    if (advertise_check && rx_up && !core_in_reset && enabled) begin
       advertise_deadline = ((core_run_edge > rx_up_cycle) ? core_run_edge : rx_up_cycle) + 5;
+      if (enable_edge + 3 > advertise_deadline)
+        advertise_deadline = enable_edge + 3;
       for (int vc = 0; vc < 2; vc++) begin
         if (cycle == advertise_deadline && credits_since_up[vc] == 0)
-          fail($sformatf("rx_%s: no credit on VC%0d within 4 cycles of link up or reset", port_name(LINK), vc));
+          fail($sformatf("rx_%s: no credit on VC%0d within 4 cycles of link up, reset or enable", port_name(LINK), vc));
         if (cycle == advertise_deadline + VC_CREDITS - 1 && credits_since_up[vc] < VC_CREDITS)
           fail($sformatf("rx_%s: VC%0d advertised %0d credits in 64 cycles", port_name(LINK), vc, credits_since_up[vc]));
       end
@@ -104,10 +110,12 @@ module rtr_tb_link #(
       credits = '{0, 0};
       advertise_check = 0;
       if (current != null) begin
-        if (core_in_reset || current.overrun || rx_undefined[LINK])
-          set_lost(current, cycle + 8);
-        else
-          rx_cut(current, index);
+        if (!current.headless) begin
+          if (core_in_reset || current.overrun || rx_undefined[LINK])
+            set_lost(current, cycle + 8);
+          else
+            rx_cut(current, index);
+        end
         link_queue[LINK][current.src_vc].pop_front();
         current = null;
       end
@@ -204,7 +212,8 @@ module rtr_tb_link #(
 
     // entries leave the partner buffer
     for (int c = 0; c < 2; c++) begin
-      while (!tx_credit_hold[LINK] && release_at[c].size() != 0 && release_at[c][0] <= cycle) begin
+      while (!tx_credit_hold[LINK] && !tx_release_hold[LINK] && release_at[c].size() != 0 &&
+             release_at[c][0] <= cycle) begin
         void'(release_at[c].pop_front());
         held[c]--;
         if (tx_up)
@@ -227,10 +236,12 @@ module rtr_tb_link #(
       out_cut(LINK, cycle);
     end
 
-    // credit pulses, one a VC a cycle, from two cycles after the link rises
+    // Credit pulses, one a VC a cycle. The partner's receiver sees its rx_up
+    // rise no earlier than our tx_up, so it pays from two cycles after it.
     for (int c = 0; c < 2; c++) begin
       pulse_last[c] = 0;
-      if (tx_up && tx_up_request[LINK] && cycle >= tx_up_cycle + 2 && owed[c] > 0 && !tx_credit_hold[LINK]) begin
+      if (tx_up && tx_up_request[LINK] && cycle >= tx_up_cycle + tx_credit_start[LINK] && owed[c] > 0 &&
+          !tx_credit_hold[LINK]) begin
         tx_credit[c] <= 1;
         owed[c]--;
         given[c]++;
