@@ -45,9 +45,18 @@ answer with ``SLVERR``.
 
 A core reset discards the packets inside the router. The link layers must lower
 ``rx_<link>_up`` and ``tx_<link>_up`` at both ends of a link while either router
-is in reset, and raise them only when both are out of it. The credit handshake
-then brings every link back without a reset of the neighbours. Without that,
-a router that resets alone can overrun its neighbour or lose its own credits.
+is in reset, and raise them only when both are out of it. At each end of a
+link the sender's ``tx_up`` must rise at the same edge as the receiver's
+``rx_up`` or earlier, because credits that arrive while ``tx_up`` is low are
+lost for good. The credit handshake then brings every link back without a reset
+of the neighbours. Without that, a router that resets alone can overrun its
+neighbour or lose its own credits.
+
+After every core reset the router takes no flit until software has written
+``COORD``, ``RING_SIZE`` and ``DATELINE`` and then set ``CONTROL.ENABLE``. Until
+then no receive buffer returns a credit and ``inj_ready`` stays low. A host that
+was cut off inside a packet by a core reset may go on with the rest of it, which
+the router drops and counts in ``INJ_ERRORS``.
 
 Links
 -----
