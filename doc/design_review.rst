@@ -153,10 +153,11 @@ specification carries the fix of every finding below.
        while turn buffer X feeds ``tx_xp``). With one pop a buffer a cycle,
        ``tx_xp`` then moves about 670 flits in 1,000 cycles.
      - medium
-     - Not fixed in this revision. Serving the other input of the locked
-       output in the shared cycles, or a stated pop rule, would fix it.
-     - ``+test=shared_lanes``, which fails at 680 flits a kcycle and is
-       listed as open
+     - A pop rule. When both lanes of a buffer can move, the VC that holds an
+       output for which another input waits is popped, otherwise the VCs
+       alternate. ``tx_xp`` moves 1,000 flits, and the turning flow gets the
+       cycles in which ``tx_xp`` serves the host.
+     - ``+test=shared_lanes`` (``shared_lanes_flits_per_kcycle``)
 
 Second review
 -------------

@@ -108,6 +108,17 @@ it up to its tail. A head is sent on a link only when the VC it takes there has
 credits for the whole packet. The crossbar writes the transmit register next to
 the east pins or the turn queue.
 
+A link buffer is popped at most once a cycle, so when both of its VC lanes can
+move, the allocator picks one. It picks the VC that holds an output for which a
+head of another input is waiting, and otherwise alternates between the two VCs.
+The held output then streams at one flit a cycle up to its tail and passes to
+the waiting input, while the other VC waits. Without the rule two held packets
+of one buffer split its pops, and an output with a second source idles inside
+its packet (L-4 in the review table). The VC that waits loses rate only on an
+output that the shared buffer feeds alone. The rule reads only registers (the
+output owners and the heads and routes of the lanes), so it does not lengthen
+the path from the credit checks to the pop.
+
 The turn queue has two entries and sits beside its allocator, at the edge of
 the slice band nearest the center. The allocator sees a pop one cycle after it
 happens. An entry written in cycle c can be popped in cycle c + 1 and written

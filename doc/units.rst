@@ -134,7 +134,9 @@ the ``p`` link, the transmit port of the ``m`` link and its turn queue. The
 link transmit ports (``tx_valid``, ``tx_flit``, ``tx_side``, ``tx_credit``,
 ``tx_up``) are registered at the pin. It takes its own dimension's 8-bit fields of
 ``coord``, ``ring_size`` and ``dateline`` for the VC choice, and gives
-``event_flit`` for each link. The register that holds which turn buffer the
+``event_flit`` for each link. When both lanes of a link buffer can move, the
+slice pops the one that holds an output for which another input waits, and
+otherwise alternates between them. The register that holds which turn buffer the
 host lane's packet is using sits in ``rtr_core``, because the lane's route is
 valid only with the head.
 

@@ -242,13 +242,51 @@ module rtr_slice
     end
   end
 
+  // CONTENDED LANES
+  // A VC that holds an output for which a head of another input waits takes its buffer's pop
+  // first, so that output never idles inside the packet. Only registered terms feed the choice,
+  // which keeps it off the path from the ready terms to the pop.
+  logic [OUTPUTS-1:0][PORTS-1:0] waiting;
+  logic [3:0]                    contended;
+  logic [1:0]                    favour_now;
+
+  always_comb begin
+    for (int out = 0; out < OUTPUTS; out++) begin
+      waiting[out] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (CONNECT[out][lane] && lane_valid[lane] && lane_head[lane] && head_output[lane][out]) begin
+          waiting[out][lane / 2] = 1'b1;
+        end
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      contended[lane] = 1'b0;
+      for (int out = 0; out < OUTPUTS; out++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (port != lane / 2 && holds[out][lane] && waiting[out][port]) begin
+            contended[lane] = 1'b1;
+          end
+        end
+      end
+    end
+
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (contended[2*buffer] != contended[2*buffer + 1]) begin
+        favour_now[buffer] = contended[2*buffer + 1];
+      end else begin
+        favour_now[buffer] = favour_vc1[buffer];
+      end
+    end
+  end
+
   // ONE LANE A BUFFER
   logic [LANES-1:0] pick;
 
-  assign pick[0]         = ready[0] && (!ready[1] || !favour_vc1[0]);
-  assign pick[1]         = ready[1] && (!ready[0] || favour_vc1[0]);
-  assign pick[2]         = ready[2] && (!ready[3] || !favour_vc1[1]);
-  assign pick[3]         = ready[3] && (!ready[2] || favour_vc1[1]);
+  assign pick[0]         = ready[0] && (!ready[1] || !favour_now[0]);
+  assign pick[1]         = ready[1] && (!ready[0] || favour_now[0]);
+  assign pick[2]         = ready[2] && (!ready[3] || !favour_now[1]);
+  assign pick[3]         = ready[3] && (!ready[2] || favour_now[1]);
   assign pick[LANE_TURN] = ready[LANE_TURN];
 
   // OUTPUT ARBITRATION
