@@ -419,24 +419,25 @@ transmit link layers. It is set from a starting utilization of 46%, counted as
 standard cells and SRAMs over the core. The plan estimated 8,000 um2 of cells,
 which gave a core of 196 x 261 um. The first synthesis (run 001) gave 12,129 um2
 of cells and a core of 212.49 x 283.23 um. The RTL was frozen at commit
-``b25e416``, and the outline is now derived from its synthesis:
+``9a225d0``, and the outline is now derived from its synthesis:
 
 ===================================== ==============
 item                                  value
 ===================================== ==============
-cells, frozen RTL                     83,223
+cells, frozen RTL                     83,580
 registers                             31,643
-standard cells                        13,174 um2
+standard cells                        13,183 um2
 SRAMs, 10 x 33.25 x 46.8 um           15,561 um2
-cells and SRAMs                       28,735 um2
-core at 46%                           62,467 um2
-core, whole sites and rows            216.486 x 288.630 um (62,484 um2, 45.99%)
+cells and SRAMs                       28,744 um2
+core at 46%                           62,488 um2
+core, whole sites and rows            216.486 x 288.630 um (62,484 um2, 46.00%)
 die, with a 5.94 um ring margin       228.366 x 300.510 um (68,626 um2)
 ===================================== ==============
 
-The core width is sqrt(62,467 x 3/4) = 216.45 um, rounded up to 4,009 sites of
-0.054 um, and the height is 4/3 of it rounded up to 1,069 rows of 0.27 um. Later
-RTL changes need a reason from a report, a review or a failing test.
+The core width is sqrt(62,488 x 3/4) = 216.49 um, rounded up to 4,009 sites of
+0.054 um, and the height is 4/3 of it, 288.65 um, rounded to 1,069 rows of
+0.27 um. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Bands and columns
 ~~~~~~~~~~~~~~~~~
