@@ -6,10 +6,11 @@ BACKEND = flow/backend.tcl flow/scan.tcl $(FLOW)
 PNR_HOOKS ?= tools/hooks
 CLOCK_TREE_HOOK ?= $(PNR_HOOKS)/clock_tree.tcl
 
-.PHONY: cts route finish gds views skew signoff-run
+.PHONY: cts route eco finish gds views skew signoff-run
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/7_routed.odb
+eco: $(BUILD_DIR)/8_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/$(TOP).lef
@@ -26,7 +27,13 @@ $(BUILD_DIR)/6_global.odb: $(call hashed,$(BUILD_DIR)/5_cts.odb flow/route_globa
 $(BUILD_DIR)/7_routed.odb: $(call hashed,$(BUILD_DIR)/6_global.odb flow/route_detail.tcl $(BACKEND))
 	$(call run_stage,route_detail)
 
-$(BUILD_DIR)/final.odb: $(call hashed,$(BUILD_DIR)/7_routed.odb flow/finish.tcl $(BACKEND))
+# The routed stage also writes its extracted SPEF, on which the ECO stage repairs hold and setup and
+# routes its changes.
+$(BUILD_DIR)/8_eco.odb: $(call hashed,$(BUILD_DIR)/7_routed.odb flow/eco.tcl $(BACKEND))
+	$(call run_stage,eco)
+	@cat $(BUILD_DIR)/reports/eco_after.rpt
+
+$(BUILD_DIR)/final.odb: $(call hashed,$(BUILD_DIR)/8_eco.odb flow/finish.tcl $(BACKEND))
 	$(call run_stage,finish)
 
 # GDS

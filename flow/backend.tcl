@@ -139,6 +139,54 @@ set congestion_report congestion.rpt
 set detail_route_iterations 64
 set detail_route_passes 3
 
+# Markers of the router's report, counted as those that touch a signal net and those between
+# supply shapes alone, with the nets and instances that they name.
+proc count_markers {report} {
+  set in [open $report]
+  set counts [dict create signal 0 supply 0 nets {} insts {}]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set kind supply
+    foreach source $sources {
+      if {$source ni {net:VDD net:VSS}} {
+        set kind signal
+      }
+      if {[regexp {^net:(.*)$} $source -> net] && $net ni {VDD VSS}} {
+        dict lappend counts nets $net
+      }
+      if {[regexp {^inst:(.*)$} $source -> inst]} {
+        dict lappend counts insts $inst
+      }
+    }
+    dict incr counts $kind
+  }
+  close $in
+  return $counts
+}
+
+# Routed parasitics by the platform's extraction rules, written as SPEF and read back at every
+# corner. The kit has one set of rules, so both corners take the same file. The extraction takes
+# cut resistance from the technology layers, which the LEF leaves at zero, so they get the
+# platform's values in ohms.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc extract_routed {spef} {
+  dict for {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ECO
+# Hold repair on the extracted layout adds at most this share of buffers.
+set eco_buffer_percent 5
+
 # FINISH
 # Fillers of both flavours, since the placer fills each gap with the flavour of its neighbours.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

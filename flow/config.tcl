@@ -34,13 +34,13 @@ set sram_master fakeram7_64x256
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
 
 # FLOORPLAN
-# The core is 4:3 and holds the cells and SRAMs of the first synthesis at 46%.
+# The core is 4:3 and holds the cells and SRAMs of the frozen RTL's synthesis at 46%.
 set start_utilization 0.46
 # Scan flops, taps, port buffers and repair may add this much by the end of placement.
 set utilization_growth 0.10
 set site asap7sc7p5t
-set core_width 212.49
-set core_height 283.23
+set core_width 216.486
+set core_height 288.63
 set core_margin 5.94
 set band_count 5
 set port_channel 16.2
@@ -58,16 +58,18 @@ set south_pin_layer M5
 set band_pin_margin 1.0
 
 # POWER GRID
+# The M9 straps alternate between the nets every half pitch, so that a rail meets a stack of its
+# own net every 5.4 um. The rails carry most of the drop, and a pitch of 10.8 left cells beside the
+# SRAM halos at twice the drop of this one.
 set rail_width 0.018
 set strap_width 1.6
-set strap_pitch 21.6
-set strap_offset 5.4
+set strap_pitch 5.4
 set ring_spacing 1.0
 set ring_offset 1.2
-set stack_cuts 4
-# Cut pitches that keep the stacked vias as far apart as the kit's deck wants.
-set stack_cut_pitches {M6 0.078}
-set m8_m9_cut_pitch 0.114
+# Two cuts a stack keep the vertical tracks under the straps free.
+set stack_cuts 2
+# One cut pitch for every via layer of a stack, the one that V8 needs.
+set stack_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 read_corner_libraries
-read_db [stage_input 7_routed.odb]
+read_db [stage_input 8_eco.odb]
 set reports $build_dir/reports
 file mkdir $reports
 

@@ -155,20 +155,27 @@ foreach band $band_names {
 }
 
 # South edge: core_clk at the middle with the other clock and the resets beside it, the AXI ports
-# on either side, and the scan ports outside them.
+# on either side, and the scan ports outside them. The AXI and scan spans are shares of half the
+# edge, so that they follow the outline.
 set middle [expr {$die_width / 2}]
+set half [expr {$die_width / 2}]
 place_pin -pin_name core_clk -layer $south_pin_layer -location [list $middle 0] -force_to_die_boundary
 place_port_row south {cfg_rst_n cfg_clk} [expr {$middle - 3}] [expr {$middle - 0.5}] $south_pin_layer
 place_port_row south {core_rst_n} [expr {$middle + 0.5}] [expr {$middle + 3}] $south_pin_layer
-place_port_row south {axi_aw* axi_w* axi_b*} [expr {$middle - 60}] [expr {$middle - 4}] $south_pin_layer
-place_port_row south {axi_ar* axi_r*} [expr {$middle + 4}] [expr {$middle + 60}] $south_pin_layer
-place_port_row south {scan_en scan_in*} [expr {$middle - 90}] [expr {$middle - 62}] $south_pin_layer
-place_port_row south {scan_out*} [expr {$middle + 62}] [expr {$middle + 90}] $south_pin_layer
+place_port_row south {axi_aw* axi_w* axi_b*} [expr {$middle - 0.535 * $half}] [expr {$middle - 0.035 * $half}] \
+  $south_pin_layer
+place_port_row south {axi_ar* axi_r*} [expr {$middle + 0.035 * $half}] [expr {$middle + 0.535 * $half}] \
+  $south_pin_layer
+place_port_row south {scan_en scan_in*} [expr {$middle - 0.8 * $half}] [expr {$middle - 0.555 * $half}] \
+  $south_pin_layer
+place_port_row south {scan_out*} [expr {$middle + 0.555 * $half}] [expr {$middle + 0.8 * $half}] $south_pin_layer
 
 # POWER GRID
-# Straps on M9 and a ring on M8 and M9 in the core margin, so that no horizontal M8 strap lies over
-# the rails and cuts them off. Via stacks run from the M9 straps down to the M2 rails and to the
-# SRAMs' M4 supply pins, kept to four cuts wide to leave the vertical tracks below free.
+# M9 straps carry both supplies, with an M8 and M9 ring in the core margin, and via stacks run from
+# them to the M2 rails and to the SRAMs' M4 supply pins. There are no M8 straps, because a
+# horizontal strap of one net would stop the other net's stacks and leave the rails under it
+# floating. Every cut of a stack takes one pitch that the kit's deck accepts on V2 to V8, so each
+# landing stays one shape; cuts split at the V6 spacing left M6 landings 32 nm apart.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -179,14 +186,38 @@ add_pdn_ring -grid core -layers {M8 M9} -widths [list $strap_width $strap_width]
   -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_offset $ring_offset]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# No strap may stand over the pin edge of an SRAM, because the stacks to its supply pins would then
+# crowd the router's way into the signal pins there. Of the strap offsets within one step, the one
+# farthest from every pin edge is taken.
+set strap_step [expr {$strap_pitch / 2}]
+set pin_edges {}
+dict for {owner slot} $placed {
+  lassign $slot column x
+  set pin_x [expr {[lindex [dict get $columns $column] 1] eq "MY" ? $x + $sram_width : $x}]
+  lappend pin_edges [expr {$pin_x - $core_left}]
+}
+set strap_offset ""
+for {set trial 0} {$trial < round($strap_step * 100)} {incr trial} {
+  set offset [expr {$strap_width / 2 + $trial / 100.0}]
+  set clearance $strap_step
+  foreach edge [lsort -unique $pin_edges] {
+    set phase [expr {fmod($edge - $offset + 10 * $strap_step, $strap_step)}]
+    set clearance [expr {min($clearance, $phase, $strap_step - $phase)}]
+  }
+  if {$strap_offset eq "" || $clearance > $best_clearance + 0.005} {
+    set strap_offset $offset
+    set best_clearance $clearance
+  }
+}
+puts [format "floorplan: M9 straps from %.2f um, %.2f um clear of the SRAM pin edges" $strap_offset $best_clearance]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_cuts -split_cuts $stack_cut_pitches
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_cuts -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $sram_halo
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts -split_cuts $stack_cut_pitches
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts -cut_pitch $stack_cut_pitch
 pdngen
 
 # CHECKS

@@ -18,29 +18,6 @@ set site_step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 # grid markers it cannot mend, so the signal nets that still have markers lose their wires and
 # are routed again in a further pass. A marker against a cell's own shapes stays where the cell
 # stands, so such a cell moves two sites aside before the pass.
-proc count_markers {report} {
-  set in [open $report]
-  set counts [dict create signal 0 supply 0 nets {} insts {}]
-  foreach line [split [read $in] \n] {
-    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-    set kind supply
-    foreach source $sources {
-      if {$source ni {net:VDD net:VSS}} {
-        set kind signal
-      }
-      if {[regexp {^net:(.*)$} $source -> net] && $net ni {VDD VSS}} {
-        dict lappend counts nets $net
-      }
-      if {[regexp {^inst:(.*)$} $source -> inst]} {
-        dict lappend counts insts $inst
-      }
-    }
-    dict incr counts $kind
-  }
-  close $in
-  return $counts
-}
-
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 set markers [count_markers $reports/route_drc.rpt]
@@ -87,3 +64,8 @@ puts $text
 global_connect
 check_supplies
 save_stage 7_routed
+
+# PARASITICS
+# Extraction comes after the database is written, since it drops the router's patches. The ECO
+# stage times its repair on this SPEF.
+extract_routed $build_dir/7_routed.spef

@@ -1,10 +1,14 @@
 include = "signoff/rtr_core.limits.toml"
 design = "design.json"
 
+# A trial build is judged with -D build=build/NAME.
+[vars]
+build = "build/rtr_core"
+
 [files]
-synth = "build/rtr_core/synth.v"
-def = "build/rtr_core/final.def"
-gds = "build/rtr_core/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
