@@ -541,10 +541,24 @@ same review as any change of the architecture.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7, and power straps run on M8 and M9, with via stacks down
-to the cell rails and to the M4 supply pins of the SRAMs. Static IR drop must
-stay within 2.5% per rail, with each SRAM counted at 3 mW at full rate and the
-cells at the activity of the workload run.
+Signals use M1 to M7 and the supplies M8 and M9. The cell rows have rails on
+M1 and M2, and M9 straps 1.6 um wide alternate between VDD and VSS every 2.7 um,
+so that each rail meets a via stack of its own net every 5.4 um. An M8 and M9
+ring in the core margin joins the straps at both ends. The stacks rise from the
+M2 rails straight to M9, two cuts wide, with every via layer at the 0.114 um cut
+pitch that V8 needs, so each landing on M3 to M8 is one shape. Cuts split at the
+V6 spacing instead left M6 landings 32 nm apart, which the router and the DRC
+deck both flagged (runs 002 and 004).
+
+There are no M8 straps, because a horizontal strap of one net would block the
+other net's stacks and leave the rails under it floating. The SRAMs' M4 supply
+pins reach the straps above them through the same stacks. The straps are offset
+away from the SRAM pin edges, where stacks would crowd the router's access to
+the signal pins. A pitch of 10.8 um gave about twice the worst drop of 5.4 um,
+mostly at rails that end against an SRAM halo.
+
+Static IR drop must stay within 2.5% per rail, with each SRAM counted at 3 mW
+at full rate and the cells at the activity of the workload run.
 
 The drop inside the block adds to the drop of the chip grid that feeds its
 straps. We hold the block to half of the limit, 1.25% per rail, and leave the
