@@ -1,5 +1,8 @@
 include = "signoff/rtr_core.limits.toml"
 design = "design.json"
+# The timing checks share one session a mode and corner, which needs more than the default time on
+# about 130,000 placed cells.
+patience = 2
 
 # A trial build is judged with -D build=build/NAME.
 [vars]
