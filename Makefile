@@ -28,7 +28,7 @@ LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: all synth floorplan scan global place report picture check-floorplan early equiv bench model ci ci-bench FORCE
+.PHONY: all synth floorplan scan global place report picture picture-final check-floorplan early equiv bench model ci ci-bench FORCE
 all: report
 
 # CONTENT HASHES
@@ -84,12 +84,18 @@ $(BUILD_DIR)/reports/summary.rpt: $(call hashed,$(BUILD_DIR)/4_placed.odb flow/r
 	@cat $@
 
 picture: $(BUILD_DIR)/placed.png
+picture-final: $(BUILD_DIR)/final.png
 
 # The cells show only at 0.25 um a pixel, so the image is drawn there and then shrunk.
 $(BUILD_DIR)/placed.png: $(call hashed,$(BUILD_DIR)/4_placed.odb flow/picture.tcl flow/config.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_placed.def PICTURE_PNG=$(BUILD_DIR)/placed_full.png \
 	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	$(CONVERT) $(BUILD_DIR)/placed_full.png -resize 60% -colors 16 $@
+
+$(BUILD_DIR)/final.png: $(call hashed,$(BUILD_DIR)/final.odb flow/picture.tcl flow/config.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/final_full.png \
+	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
+	$(CONVERT) $(BUILD_DIR)/final_full.png -resize 60% -colors 16 $@
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/4_placed.odb
