@@ -5,6 +5,7 @@ include tests/checks.mk
 include tests/unit/Makefile.buffers
 include tests/unit/Makefile.switch
 include tests/unit/Makefile.cfg
+include tests/formal/formal.mk
 
 TOP = rtr_core
 FLOW_HOME ?= /opt/orfs/flow
@@ -126,7 +127,7 @@ unit: buffers-check switch-check cfg-check
 # CONTINUOUS INTEGRATION
 # Every check runs even when an earlier one fails, so that one landing shows all that it breaks.
 ci:
-	$(MAKE) -k ci-bench equiv early check-floorplan
+	$(MAKE) -k ci-bench equiv early check-floorplan formal
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/flow/bench
