@@ -631,13 +631,18 @@ run                  what it checks
                      (VC0 continuing to ``tx_xp``, VC1 turning into Y) while turn
                      buffer X feeds ``tx_xp`` from the host. ``tx_xp`` must move
                      1,000 flits in 1,000 cycles. Prints ``FIGURE
-                     shared_lanes_flits_per_kcycle N``.
+                     shared_lanes_flits_per_kcycle N``. Then ``rx_xm`` VC0 is
+                     driven into the starved holding-word state that the formal
+                     check of the flit queue reaches, order is checked, and a
+                     sustained form of the pattern must keep ``tx_xp`` at 1,000
+                     flits a kcycle (``FIGURE starved_lane_flits_per_kcycle``).
 ==================== ============================================================
 
 Sign-off runs the testbench on the RTL and on the netlists, with mutants from
 the first passing testbench and coverage from RTL freeze on. A surviving mutant
 leads to a better test. The receive buffer also has a unit bench,
-which runs the pattern of ``odd_lengths`` at the buffer ports.
+which runs the pattern of ``odd_lengths`` at the buffer ports and two
+cycle-by-cycle sequences that reach the starved holding-word state.
 
 Short project scripts cover what the sign-off command does not. A scan shift
 simulation of the stitched netlist passes a pattern through each chain. A

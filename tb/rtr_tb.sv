@@ -1662,7 +1662,126 @@ module rtr_tb;
     if (from_vc0 + turned < WINDOW - 2 * MAX_LENGTH)
       fail($sformatf("shared lanes: rx_xm popped %0d flits in %0d cycles with both VCs backlogged",
                      from_vc0 + turned, WINDOW));
+    wait_idle();
+    starved_lane();
+    starved_lane_sustained();
     finish_run();
+  endtask
+
+  // STARVED LANE
+  // rx_xm carries VC0 flits for tx_xp between VC1 flits for tx_yp, in the order of the string below,
+  // one character a cycle ('.' for none). tx_yp is down and its turn path full, so VC1 is never
+  // popped. tx_xp comes up so that VC0 is popped every cycle from cycle 17 of the string on, which in
+  // cycle 25 leaves VC0 in the buffer with no holding word and no read landing while older flits
+  // wait in the SRAM and the staging word. The flit that arrives then must not pass them, which the
+  // scoreboard checks.
+  string starve_arrivals = "010100001101101110011000.0";
+  int starve_fill = 6;                  // turn queue and turn buffer Y
+  int starve_up = 14;
+
+  function automatic packet starve_packet(int vc, int length);
+    packet p;
+    p = build(LINK_XM, vc == 0 ? LINK_XP : LINK_YP, length, vc);
+    force_vc(p, vc);
+    queue_packet(p);
+    return p;
+  endfunction
+
+  // Cycles in which tx_xp sent nothing although the next flit of these packets had been at rx_xm for
+  // the straight-through latency of 3 cycles, counted across packets or only inside them.
+  function automatic int tx_xp_idle(packet sent[$], bit within_packets);
+    int idle;
+    int previous;
+    int ready;
+    idle = 0;
+    previous = -1;
+    foreach (sent[i])
+      foreach (sent[i].out_cycles[j]) begin
+        if (within_packets && j == 0)
+          previous = -1;
+        ready = sent[i].in_cycles[j] + 3;
+        if (previous >= 0 && previous + 1 > ready)
+          ready = previous + 1;
+        if (previous >= 0 && sent[i].out_cycles[j] > ready)
+          idle += sent[i].out_cycles[j] - ready;
+        previous = sent[i].out_cycles[j];
+      end
+    return idle;
+  endfunction
+
+  task automatic starved_lane();
+    packet sent[$];
+    void'($value$plusargs("starve_up=%d", starve_up));
+    tx_up_request[LINK_YP] = 0;
+    tx_up_request[LINK_XP] = 0;
+    repeat (10) @(posedge core_clk);
+    repeat (starve_fill)
+      void'(starve_packet(1, 1));
+    repeat (60) @(posedge core_clk);
+
+    // The buffer writes the SRAM in even cycles after a core reset, and the first flit must reach
+    // its queue in one of them.
+    if ((cycle - core_run_edge) % 2 == 0)
+      @(posedge core_clk);
+
+    // single-flit packets, so that the VC can change every cycle
+    for (int step = 0; step < starve_arrivals.len(); step++) begin
+      @(negedge core_clk);
+      if (step == starve_up)
+        tx_up_request[LINK_XP] = 1;
+      if (starve_arrivals[step] == "0")
+        sent.push_back(starve_packet(0, 1));
+      else if (starve_arrivals[step] == "1")
+        void'(starve_packet(1, 1));
+    end
+    repeat (40) @(posedge core_clk);
+    tx_up_request[LINK_YP] = 1;
+    wait_idle();
+    $display("starved lane: tx_xp idle %0d cycles while rx_xm VC0 held flits of its %0d", tx_xp_idle(sent, 0), sent.size());
+  endtask
+
+  // The same order repeats with each run of one VC sent as one packet, while the host keeps tx_xp
+  // backlogged. tx_xp has credits and two sources, so it must move a flit every cycle.
+  task automatic starved_lane_sustained();
+    localparam int WINDOW = 1000;
+    packet sent[$];
+    int unsigned start;
+    int moved;
+    int step;
+    int length;
+    bit feeding;
+    feeding = 1;
+    step = 0;
+    fork
+      while (feeding) begin
+        @(negedge core_clk);
+        if (step == 0 || starve_arrivals[step] != starve_arrivals[step - 1]) begin
+          length = 1;
+          while (step + length < starve_arrivals.len() && starve_arrivals[step + length] == starve_arrivals[step])
+            length++;
+          if (starve_arrivals[step] == "0")
+            sent.push_back(starve_packet(0, length));
+          else if (starve_arrivals[step] == "1")
+            void'(starve_packet(1, length));
+        end
+        step = (step + 1) % starve_arrivals.len();
+        while (queued_flits(HOST) < 40)
+          void'(send(HOST, LINK_XP, MAX_LENGTH));
+      end
+      begin
+        repeat (300) @(posedge core_clk);
+        start = out_flits[LINK_XP];
+        repeat (WINDOW) @(posedge core_clk);
+        moved = int'(out_flits[LINK_XP] - start);
+        feeding = 0;
+      end
+    join
+    wait_idle();
+    $display("starved lane, repeated with the host on tx_xp: tx_xp %0d flits in %0d cycles, %0d idle cycles inside rx_xm packets",
+             moved, WINDOW, tx_xp_idle(sent, 1));
+    $display("FIGURE starved_lane_flits_per_kcycle %0d", moved);
+    if (moved != WINDOW)
+      fail($sformatf("starved lane: tx_xp moved %0d flits in %0d cycles with two backlogged sources", moved, WINDOW));
   endtask
 
   // TURNS AT FULL RATE

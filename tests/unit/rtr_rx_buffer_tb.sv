@@ -388,6 +388,57 @@ module rtr_rx_buffer_tb;
     end
   endtask
 
+  // SCRIPTED CYCLES
+  // Each step pops the lane given for this cycle and drives the flit that the queue stores in the
+  // next one, because the input register adds a cycle in front of the queue. Flits are single-flit
+  // packets, so that the VC may change every cycle. A '.' is a cycle without either.
+  bit    scripted = 1'b0;
+  int    script_step;
+  int    script_probe;                  // step at which the starved state is sampled
+  bit    script_reached;
+  string script_arrivals;
+  string script_pops;
+
+  task automatic drive_script();
+    logic [127:0] data;
+    logic [2:0]   side;
+    int           vc;
+    lane_pop = '0;
+    rx_valid = 1'b0;
+    if (script_step == -2 && dut.u_queue.write_slot) begin
+      return;
+    end
+    if (script_step == -2) begin
+      script_step = -1;
+    end
+    if (script_step == script_probe) begin
+      script_reached = dut.u_queue.hold_count[0] == 2'd0
+                       && !(dut.u_queue.read_pending && !dut.u_queue.read_vc)
+                       && dut.u_queue.gen_vc[0].behind_stored;
+    end
+    if (script_step >= 0 && script_step < script_pops.len() && script_pops[script_step] != ".") begin
+      vc = script_pops[script_step] - "0";
+      if (lane_valid[vc]) begin
+        lane_pop[vc] = 1'b1;
+      end
+    end
+    if (script_step + 1 < script_arrivals.len() && script_arrivals[script_step + 1] != ".") begin
+      vc = script_arrivals[script_step + 1] - "0";
+      data = random_flit();
+      data[31:0] = random_dest();
+      data[LENGTH_MSB:LENGTH_LSB] = 5'd1;
+      side = {1'(vc), 1'b1, 1'b1};
+      rx_valid = 1'b1;
+      rx_flit  = data;
+      rx_side  = side;
+      credits[vc]--;
+      flits_sent++;
+      frame_flit(data, side);
+    end
+    script_step++;
+    scripted = script_step < script_pops.len();
+  endtask
+
   // CYCLE
   // Link and reset changes asked for by the scenarios are made here, before the partner drives,
   // so that no flit is framed in a cycle in which the link goes down.
@@ -428,7 +479,10 @@ module rtr_rx_buffer_tb;
         end
       end
     end
-    if (check_lanes) begin
+    if (scripted) begin
+      drive_script();
+      check_lanes_now();
+    end else if (check_lanes) begin
       drive_pops();
       if (!enable && lane_pop != 2'b00) begin
         pops_disabled++;
@@ -437,9 +491,9 @@ module rtr_rx_buffer_tb;
     end else begin
       lane_pop = '0;
     end
-    if (link_partner) begin
+    if (link_partner && !scripted) begin
       drive_link();
-    end else begin
+    end else if (!scripted) begin
       rx_valid = 1'b0;
     end
   end
@@ -499,6 +553,34 @@ module rtr_rx_buffer_tb;
         fail("a credit two cycles after enable fell");
       end
     end
+  endtask
+
+  // Cycle 0 of the strings is a write slot.
+  task automatic starved_sequence(string arrivals, string pops);
+    int first_bubbles;
+    packets_off = 1'b1;
+    for (int count = 0; count < 100 && in_packet; count++) begin
+      @(negedge clk);
+    end
+    drain(1000);
+    script_arrivals = arrivals;
+    script_pops     = pops;
+    script_probe    = 25;
+    script_reached  = 1'b0;
+    first_bubbles   = bubbles[0];
+    @(negedge clk);
+    script_step = -2;
+    scripted = 1'b1;
+    while (scripted) begin
+      @(negedge clk);
+    end
+    if (!script_reached) begin
+      fail($sformatf("starved lane: %s no longer reaches the starved state on VC0", arrivals));
+    end
+    $display("starved: %s, state reached %0d, VC0 lane bubbles with flits held %0d", arrivals,
+             script_reached, bubbles[0] - first_bubbles);
+    packets_off = 1'b0;
+    drain(1000);
   endtask
 
   task automatic report(string name);
@@ -629,6 +711,19 @@ module rtr_rx_buffer_tb;
       drain(1000);
       strict_lanes = 1'b0;
       report("switch");
+    end
+
+    // STARVED LANE
+    // VC0 is popped while its own flits keep arriving between those of VC1, which is never popped.
+    // Each new VC0 pair goes to the staging word, the one that completes as a read lands cannot go
+    // to a holding word either, and the ring drains before the staged word is written and read
+    // back. In cycle 25 VC0 then has an empty ring and no read landing while its older flits wait
+    // in the SRAM or the staging word, and its new flit of that cycle must wait behind them. The
+    // second sequence pops VC0 every cycle from cycle 17 on, as an output that comes up does.
+    if (test == "all" || test == "starved") begin
+      starved_sequence("010110000100111110101000.0", "...............0..00000000000000");
+      starved_sequence("010100001101101110011000.0", ".................000000000000000");
+      report("starved");
     end
 
     // RANDOM TRAFFIC
