@@ -158,6 +158,18 @@ specification carries the fix of every finding below.
        alternate. ``tx_xp`` moves 1,000 flits, and the turning flow gets the
        cycles in which ``tx_xp`` serves the host.
      - ``+test=shared_lanes`` (``shared_lanes_flits_per_kcycle``)
+   * - L-5
+     - Found by the formal check of the flit queue. A VC popped every cycle
+       while its own flits arrive, with older flits in the SRAM or staging word,
+       can drain its holding words before the staged word is written and read
+       back. The lane then misses one cycle while the VC holds flits, and a
+       flit loaded from the input in that state would pass older ones.
+     - low
+     - None in this revision. The lane never loads from the input in that
+       state (proved), so order is kept, and the sustained form of the pattern
+       does not return to it. The single idle cycle stays listed.
+     - ``make formal``, the receive buffer unit bench (``starved``),
+       ``+test=shared_lanes`` (``starved_lane_flits_per_kcycle``)
 
 Second review
 -------------
