@@ -515,9 +515,9 @@ The track capacity is taken from the ASAP7 technology LEF (M4 and M5 pitch
 ============== =========== ========================= ======================
 edge           length      tracks                    use
 ============== =========== ========================= ======================
-west, east     283.2 um    5,900 on M4, 4,425 on M6  1,212 pins, 12%
-one band       56.6 um     1,179 on M4, 884 on M6    270 pins, 13%
-south          212.5 um    4,426 on M5               143 pins, 3%
+west, east     288.6 um    6,013 on M4, 4,509 on M6  1,212 pins, 12%
+one band       57.7 um     1,202 on M4, 901 on M6    270 pins, 13%
+south          216.5 um    4,510 on M5               143 pins, 3%
 ============== =========== ========================= ======================
 
 Routing over the SRAMs
