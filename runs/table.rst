@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run of the layout flow. Slacks are in ps at the slow corner unless
-the record says otherwise, and areas are standard-cell area as placed. From the
+the record says otherwise, and areas are the placer's design area, SRAMs
+included. From the
 clock tree on, setup and hold are sign-off's worst over both modes and all
 corners, and the DRC column counts the router's markers.
 
@@ -14,5 +15,5 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 003   2026-12-20 4ebeafa  placement    +73.6        0         +23.4     n/a        n/a      32,822     ``003-third-holding-word``
 004   2026-12-20 c4b444a  GDS          met          0         -2.7      0          75,888   n/a        ``004-whole-signoff``
 005   2026-12-20 087383d  GDS          +39.7        0         +0.8      0          n/a      32,268     ``005-hold-margin-sram-lead``
-006   2026-12-20 e6b822e  GDS          +52.7        0         +7.4      0          0        19,235     ``006-frozen-rtl-release``
+006   2026-12-20 e6b822e  GDS          +52.7        0         +7.4      0          0        35,037     ``006-frozen-rtl-release``
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
