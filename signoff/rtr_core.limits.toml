@@ -89,3 +89,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_margin_cycles"
 min = 0
+
+# outline set at RTL freeze from a starting utilization of 46%, 4:3
+[[goal]]
+figure = "die_area_um2"
+max = 68627
