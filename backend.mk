@@ -6,7 +6,7 @@ BACKEND = flow/backend.tcl flow/scan.tcl $(FLOW)
 PNR_HOOKS ?= tools/hooks
 CLOCK_TREE_HOOK ?= $(PNR_HOOKS)/clock_tree.tcl
 
-.PHONY: cts route eco finish gds views skew signoff-run
+.PHONY: cts route eco finish gds views skew hold-cells signoff-run
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/7_routed.odb
@@ -75,6 +75,11 @@ skew:
 	  grep -q "^clock skew at $$corner: all checks passed" $(BUILD_DIR)/skew_$$corner.log || result=1; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
+# Hold cells of the final layout by the start and the endpoints of the paths that they serve.
+hold-cells:
+	@HOLD_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/hold_cells.tcl 2>&1 \
+	  | sed -n '/^hold cells/,$$p'; exit $${PIPESTATUS[0]}
 
 # The whole sign-off run. It takes about twenty minutes and up to 36 GB, so it runs alone.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff

@@ -301,6 +301,9 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
   puts [format "cts: round %d, worst SRAM miss of the aimed lead %.1f ps" $round $worst]
 }
 
+# SCAN ORDER
+order_by_leaf
+
 # TIMING REPAIR
 # The tree is held as built, or hold repair would delay the input registers' clocks and undo their
 # lead. The SDC is read again with the tree built, so that port budgets count from the mean arrival.

@@ -205,3 +205,112 @@ proc stitch_chains {} {
     }
   }
 }
+
+# LEAF ORDER
+# Once the tree stands, each chain takes the flops of one clock leaf in a row. Flops on one leaf
+# are clocked within a picosecond or two of each other, while a step between leaves can reach 25 ps
+# at FF, so the order by location alone gave nine shift paths in ten a hold buffer. A chain keeps
+# its flops, and its leaves follow in the order of their flops' mean place in it. Each flop's SI
+# then takes its predecessor's QN net straight, past any buffer or inverter that repair put on
+# the way, and the scan shift check finds each chain's polarity.
+proc chain_driver {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      error "scan: [$inst getName] stands between two flops of a chain"
+    }
+    set net [[lindex [signal_pins $inst INPUT] 0] getNet]
+  }
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![has_loads $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    set inst [$driver getInst]
+    set input [[lindex [signal_pins $inst INPUT] 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc order_by_leaf {} {
+  set block [ord::get_db_block]
+  set heads [dict create]
+  set next [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || ![is_flop $inst]} continue
+    set from [chain_driver [[$inst findITerm SI] getNet]]
+    if {[string match scan_in* $from]} {
+      dict set heads $from $inst
+    } else {
+      dict set next [$from getName] $inst
+    }
+  }
+
+  for {set index 0} {$index < $::core_chains + $::cfg_chains} {incr index} {
+    set inst [dict get $heads scan_in\[$index\]]
+    set head [[$inst findITerm SI] getNet]
+    set flops {}
+    while {1} {
+      lappend flops $inst
+      if {![dict exists $next [$inst getName]]} break
+      set inst [dict get $next [$inst getName]]
+    }
+    set gate [[$block findInst scan_out_gate_$index] findITerm A]
+    if {[chain_driver [$gate getNet]] ne [lindex $flops end]} {
+      error "scan: chain $index does not end at its output gate"
+    }
+
+    set leaves [dict create]
+    set position 0
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $flop $position]
+      incr position
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set total 0
+      foreach member $members {
+        incr total [lindex $member 1]
+      }
+      lappend groups [list [expr {double($total) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $groups] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 0]
+      }
+    }
+
+    set old [list [$gate getNet]]
+    foreach flop $flops {
+      lappend old [[$flop findITerm SI] getNet]
+      [$flop findITerm SI] disconnect
+    }
+    $gate disconnect
+    set previous $head
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $gate connect $previous
+    foreach net [lsort -unique $old] {
+      remove_unloaded $net
+    }
+    puts "scan chain $index: [llength $flops] flops on [dict size $leaves] clock leaves"
+  }
+}
