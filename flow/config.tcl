@@ -41,7 +41,11 @@ set utilization_growth 0.10
 set site asap7sc7p5t
 set core_width 216.486
 set core_height 288.63
-set core_margin 5.94
+# The die is 4:3 around the core within the outline's area. Margins are whole multiples of two
+# sites (0.108 um) east and west and of two rows (0.54 um) north and south, so that the core keeps
+# the site, row and M2 track grids of the die.
+set core_margin_x 5.076
+set core_margin_y 7.02
 set band_count 5
 set port_channel 16.2
 set buffer_channel 32.4
@@ -64,6 +68,9 @@ set band_pin_margin 1.0
 set rail_width 0.018
 set strap_width 1.6
 set strap_pitch 5.4
+# The ring takes 1.2 + 1.2 + 1.0 + 1.2 = 4.6 um of the 5.076 um east and west margins. M8 and M9
+# wires as long as the core need 1.0 um of spacing.
+set ring_width 1.2
 set ring_spacing 1.0
 set ring_offset 1.2
 # Two cuts a stack keep the vertical tracks under the straps free.

@@ -10,12 +10,12 @@ link_design $design
 read_constraints
 
 # DIE AND ROWS
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_left $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_bottom $core_margin
-set core_top [expr {$core_margin + $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_left $core_margin_x
+set core_right [expr {$core_margin_x + $core_width}]
+set core_bottom $core_margin_y
+set core_top [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -182,7 +182,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_ring -grid core -layers {M8 M9} -widths [list $strap_width $strap_width] \
+add_pdn_ring -grid core -layers {M8 M9} -widths [list $ring_width $ring_width] \
   -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_offset $ring_offset]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
