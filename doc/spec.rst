@@ -6,7 +6,7 @@ one router. The block, ``rtr_core``, takes packets from eight link ports and a
 host injection port, routes them through four dimension slices and sends them
 out on eight link ports or to the host through the ejection port. It is built
 flat on ASAP7 for 1.0 GHz at the slow corner, with ten ``fakeram7_64x256``
-SRAMs and about 50,000 cells (planned).
+SRAMs and about 84,000 cells (section Size).
 
 Each node has a plus and a minus link in each of the dimensions X, Y, Z and W.
 Routing is dimension order. A packet travels the X ring first, then Y, Z and W,
@@ -183,9 +183,10 @@ with the reserve on only when ``TURN_DEPTH - 1 >= 3``, which gives a lower bound
 of 4. A depth of 3 would inject at two thirds of the rate.
 
 ``TURN_DEPTH`` is the sizing parameter. Its accepted range is 3 to 6, and the
-bound leaves 4, 5 and 6. After the first synthesis we set it, among these, to
-the depth whose cell count comes nearest to 50,000. The counts of the first
-synthesis are in the run record.
+bound leaves 4, 5 and 6. The first plan aimed at about 50,000 cells and took
+the depth whose count came nearest to it, which is 4, the lower end. The
+counts of the first synthesis are in the run record, and section Size gives
+where the cells of the frozen RTL are.
 
 Ejection path
 ~~~~~~~~~~~~~
@@ -316,6 +317,37 @@ gain one AND with a local register output. The copy adds one cycle, so a
 change reaches the ports two cycles after the write takes effect, within the 4
 cycles that the interface note allows for a credit.
 
+Size
+~~~~
+
+The frozen RTL synthesizes to 83,580 cells, of which 31,643 are registers. The
+first plan estimated about 50,000 cells, the first synthesis gave about 76,000
+(review row L-2), and the third holding word a VC (review row L-1) brought the
+count to its present value. The receive buffers hold four fifths of the
+registers. The registers by unit, counted
+from their names in the synthesized netlist (run 006):
+
+===================================== ========= ====================================
+unit                                  registers what they hold
+===================================== ========= ====================================
+holding words, 8 link buffers         18,560    three words a VC, two VCs a buffer
+holding words, host and ejection      1,803     three words of the one queue each
+staging words, 10 buffers             2,560     one SRAM word each
+input registers, links and host       1,204     flit and sideband at each port
+buffer pointers, credits, control     1,106
+turn buffers, 5 x 4 entries           2,816     flit, route and length an entry
+turn queues, 4 x 2 entries            1,122
+slices, transmit registers            1,056     flit and sideband of each link
+slices, credits and allocation        276
+configuration                         1,132     counters, routing registers, AXI
+reset synchronizers and other         8
+total                                 31,643
+===================================== ========= ====================================
+
+The other 51,937 cells are combinational. Synthesis is flat, so they are not
+counted by unit. ``TURN_DEPTH`` is at the lower end of its range, and a deeper
+turn buffer would add about 680 registers an entry across the five buffers.
+
 Clocks, resets and modes
 ------------------------
 
@@ -345,7 +377,9 @@ are scan flops stitched into 16 chains, chains 0 to 14 on ``core_clk`` and
 chain 15 on ``cfg_clk``. Each chain holds one clock domain, so no lockup latch
 is needed. Clock gates are ICGs whose test enable is ``scan_en``, so all
 gated clocks run during shift. The chains are stitched by location after the
-first global placement.
+first global placement. Once the clock tree is built, each chain is reordered
+so that it takes the flops of one clock leaf in a row, because a shift path
+between two leaves can see 25 ps of skew at FF and one inside a leaf about 1 ps.
 
 Timing budgets
 --------------
@@ -367,11 +401,31 @@ all ports in ``shift``       all     both        40% of 10 ns   40% of 10 ns
 The link budgets are 450 ps because the link layers abut the block on both
 sides. Minimum input and output delays are zero, and each port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Port budgets count from the mean
-clock arrival at the port registers. The input registers take their clock 10 to
-20 ps ahead of the mean, so that hold is met with a zero minimum input delay
-without a buffer on each of some 1,200 inputs. The output registers take it at
-or after the mean. Every port bit has its register next to its pin, and the
-450 ps budgets leave over 400 ps for the wire between pin and register.
+clock arrival at the port registers. Every port bit has its register next to
+its pin, and the 450 ps budgets leave over 400 ps for the wire between pin and
+register.
+
+The port registers' clock offsets from the mean are bounded by hold at the
+ports and by sign-off, which holds every register on a port path within 50 ps
+of the mean for ``core_clk`` (the larger of 5% of the period and 30 ps) and
+100 ps for ``cfg_clk``. Setup leaves far more room. With a zero minimum input
+delay, an input register meets hold when its lead is at least 8 ps plus its
+hold time less the shortest delay from its pin, which on the registers of run
+006 is at most 0.2 ps at FF and -13.6 ps at SS. An output register meets the
+zero minimum output delay when its clock-to-output and wire exceed 8 ps plus
+its lag before the mean, which allows it to be 44.1 ps early at FF and 98.4 ps
+at SS. The window for both clocks is therefore:
+
+============================ ================ ================
+registers                    at FF            at SS
+============================ ================ ================
+input, lead before the mean  1 to 50 ps       -13 to 50 ps
+output, lag after the mean   -44 to 50 ps     -98 to 50 ps
+============================ ================ ================
+
+The clock tree aims the input registers about 10 to 20 ps ahead of the mean,
+so that hold is met without a delay buffer on each of some 1,200 inputs, and
+the output registers a little after it. These aims are not requirements.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -431,12 +485,21 @@ SRAMs, 10 x 33.25 x 46.8 um           15,561 um2
 cells and SRAMs                       28,744 um2
 core at 46%                           62,488 um2
 core, whole sites and rows            216.486 x 288.630 um (62,484 um2, 46.00%)
-die, with a 5.94 um ring margin       228.366 x 300.510 um (68,626 um2)
+die, 4:3 around the core             226.638 x 302.670 um (68,597 um2)
 ===================================== ==============
 
 The core width is sqrt(62,488 x 3/4) = 216.49 um, rounded up to 4,009 sites of
 0.054 um, and the height is 4/3 of it, 288.65 um, rounded to 1,069 rows of
-0.27 um. Later RTL changes need a reason from a report, a review or a failing
+0.27 um.
+
+The die is what integration sees, so it is 4:3 as well. Its margins are whole
+multiples of two sites (0.108 um) east and west and of two rows (0.54 um) north
+and south, so that the core keeps the die's site, row and M2 track grids. Of
+those pairs, 5.076 um east and west and 7.02 um north and south give the ratio
+nearest to 4:3 (1.3355) within the outline's area goal of 68,627 um2, and the
+ring, 1.2 um off the core with two 1.2 um rings 1.0 um apart, fits the narrower
+margin with 0.48 um to spare. Equal margins of 5.94 um gave 228.366 x 300.510
+um, which is 1.316:1. Later RTL changes need a reason from a report, a review or a failing
 test.
 
 Bands and columns
