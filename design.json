@@ -53,7 +53,9 @@
       "tb/rtr_tb_axi.sv",
       "tb/rtr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -749,6 +749,7 @@ module rtr_tb;
         for (int vc = 0; vc < ((src == HOST) ? 1 : 2); vc++)
           timed_packet(src, dst, $urandom_range(1, MAX_LENGTH), vc);
       end
+    own_node_latency();
     $display("latency: %0d packets timed", timed_packets);
     $display("FIGURE latency_margin_cycles %0d", latency_margin);
     finish_run();
@@ -1130,8 +1131,9 @@ module rtr_tb;
     end
 
     // A body flit on the other VC, alone and together with a wrong head bit
-    // (one error a cycle). The partner's per-VC credit counts are then
-    // undefined, so only their sum is checked on that link.
+    // (one error a cycle). Each moves one of the partner's credits to the
+    // head's VC, so only their sum is checked on this link. The per-VC
+    // counts are checked in directed_errors.
     rx_credit_sum_only[LINK_XP] = 1;
     p = build(LINK_XP, LINK_XM, 3);
     p.sent_vc[1] = !p.sent_vc[1];
@@ -1242,6 +1244,7 @@ module rtr_tb;
     p = send(HOST, LINK_XP, MAX_LENGTH);
     wait_done(p, 300);
     check_counters();
+    directed_errors();
     all_flows(flows, ANY);
     run_traffic(400, flows, 30, MAX_LENGTH);
     finish_run();
@@ -1465,6 +1468,7 @@ module rtr_tb;
     check_reset_registers();
     configure(CONFIG_A);
     run_traffic(300, flows, 30, MAX_LENGTH);
+    directed_routing_writes();
     finish_run();
   endtask
 
@@ -1884,5 +1888,7 @@ module rtr_tb;
       end
     finish_run();
   endtask
+
+  `include "rtr_tb_directed.svh"
 
 endmodule
