@@ -236,3 +236,43 @@ gave five more cases. Each was then run on the design as it stood.
      - Already handled by three holding words a VC (row L-1).
      - ``+test=workload`` (both VCs of ``rx_zm`` with 17-flit packets for
        ``tx_zp``, 1,000 a kcycle), ``+test=odd_lengths``
+
+Interface error cases
+---------------------
+
+Defining the outcome of malformed input and of register writes under traffic
+from the RTL gave two more cases. The RTL was frozen by then, so both stand as
+written in the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - A sender puts a body flit of a VC0 packet on VC1. The receive buffer
+       keeps the flit with its head on VC0 and returns its credit on VC0, while
+       the sender took it from VC1. The sender then holds 65 VC0 credits
+       against 64 entries and 63 on VC1. If it spends the extra credit while
+       VC0 is full, the flit is an overrun and the link is undefined until a
+       core reset.
+     - medium
+     - None in this revision. The interface note requires the link to go down
+       and up after ``RX_ERRORS`` grows, which advertises 64 a VC again.
+     - ``+test=errors`` (per-VC counts 65 and 63 on ``rx_ym`` and ``rx_wp``,
+       64 each after the link comes up again)
+   * - E-2
+     - The host injects a head with a length of 0 or above 17 and marks it as
+       head and tail. The injection port checks only the type bits, so the
+       flit is forwarded as a single-flit packet and counted nowhere at this
+       router. The next router counts it on its receive link, and a packet for
+       this node reaches the host uncounted.
+     - low
+     - None in this revision. The interface note states the outcome, and no
+       credit or buffer entry is lost.
+     - ``+test=errors`` (lengths 0 and 20 typed as single flits, ``INJ_ERRORS``
+       unchanged)

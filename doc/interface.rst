@@ -201,6 +201,22 @@ counter, at most one a cycle:
 A flit with several of these faults counts one error. Apart from an overrun
 and a headless flit, the flit is kept and forwarded as framed.
 
+A body flit whose VC bit differs from its head's is stored and forwarded on
+the head's VC, and its credit is returned on the head's VC when it leaves the
+buffer. The sender took that credit from the VC of the flit's sideband, so
+afterwards its counter for the head's VC holds one credit more than that VC
+has free entries, and its counter for the other VC one less. The sum over both
+VCs stays exact. Each further such flit moves one more credit the same way.
+The counts are exact again after the next rise of ``rx_<link>_up``, which
+advertises every free entry afresh, or after a core reset.
+
+Software or the link layer must therefore take the link down and up, while no
+packet is on it, whenever ``RX_ERRORS`` of that link has grown, because the
+counter does not tell this error from the others. A sender that spends the
+extra credit while the head's VC is full overruns the buffer, and the link is
+then undefined until a core reset (see the list above). The shift is a design
+fault of this revision (see the design review).
+
 Injection port
 --------------
 
@@ -221,6 +237,35 @@ transfer. This removes the rest of a packet that a host goes on with after a
 core reset that it was not told of. A flit with the head bit where a body flit
 is expected is kept as a body flit and counts one error.
 
+Heads with a bad length
+-----------------------
+
+A head whose length field is 0 or above 17 is taken as a packet of one flit,
+on a link and on the injection port alike. It is routed like any head and
+leaves with both the head and the tail bit set, its data unchanged. The flits
+that the sender meant to follow it arrive where a head is due, so each one
+without the head bit is dropped as a headless flit. The next flit with the head
+bit starts a new packet.
+
+======================== ========================================= =========================================
+outcome                  receive link                              injection port
+======================== ========================================= =========================================
+error count of the head  one in ``RX_ERRORS``                      one in ``INJ_ERRORS`` when ``inj_type`` is
+                                                                   not ``{1, 1}``, none when it marks the
+                                                                   head as a single flit
+each following flit      dropped, one in ``RX_ERRORS`` and one in  dropped, one in ``INJ_ERRORS`` and one in
+without the head bit     ``RX_FLITS``, its credit returned on the  ``INJ_FLITS``
+                         VC of its sideband
+credit of the head       returned on its VC when it leaves the     none (the port has no credits)
+                         buffer
+======================== ========================================= =========================================
+
+The injection port checks only ``inj_type`` against the framing, so a bad
+length that the host marks as a single flit is not counted at this router. The
+next router counts it in ``RX_ERRORS`` of its receive link, and a packet for
+this node reaches the ejection port uncounted. Every credit of a link comes
+back, so a bad length leaves no VC short.
+
 Ejection port
 -------------
 
@@ -237,19 +282,26 @@ Latency
 Latency is counted from the cycle in which a head is valid at an input port to
 the cycle in which it is valid at an output port, with no other traffic,
 credits available and ``ej_ready`` high. The router gives these latencies
-exactly, and the budget is the limit it is held to. ``T`` is the number of
-turns into a later dimension.
+exactly, and the budget is the limit it is held to.
 
 =========================================== ============== ==============
 path                                        latency        budget
 =========================================== ============== ==============
 link in, same dimension, link out           3              6
-link in, ``T >= 1`` turns, link out         3 + 2T         6 + 2T
-link in, ``T`` turns, host out              5 + 2T         8 + 2T
-host in, first dimension, ``T`` turns,
-link out                                    4 + 2T         8 + 2T
+link in, one turn, link out                 5              8
+link in, host out                           5              8
+host in, first dimension, link out          4              8
 host in, host out (own node)                6              8
 =========================================== ============== ==============
+
+A packet turns at most once between two links of the router. Its route leads
+into the first later dimension that it needs, and the slice of that dimension
+sends it out on a link. An injected packet enters the turn buffer of its first
+dimension directly, and a packet from a link with no later dimension to travel
+goes straight into turn buffer E. The own-node path is the only one through two
+turn buffers, X and then E. Its turn from the X slice into E costs two cycles
+over the path from the host through turn buffer X to an X link, which is the
+cost of a further turn in the specification.
 
 Each further flit of a packet follows one cycle after the one ahead of it when
 the flits enter back to back.
@@ -383,12 +435,32 @@ flits included. ``TX_FLITS`` counts every flit sent. A write loads the
 counter. An event in the core cycle in which the write is applied is added to
 the written value, so no event is lost.
 
-Routing registers are meant to be written while the router is idle. A write
-under traffic takes effect for every head that leaves its receive buffer after
-the write is applied, and heads that left earlier keep their route. Packets
-are then delivered without loss or duplication, but possibly to another port
-than the new configuration would choose, and a ring may deadlock if a dateline
-moves under traffic. A core reset clears that state.
+Software must write ``COORD``, ``RING_SIZE`` and ``DATELINE`` only while no
+packet is inside the router, that is after a core reset before ``ENABLE`` is
+set, or with every source stopped and the router drained. Writing a register
+with the value it already holds changes nothing and is allowed at any time.
+``ENABLE`` may be cleared and set under traffic (see `Router enable`_).
+
+A write of a new value under traffic does not corrupt the router. It still
+guarantees:
+
+* The route of a packet is decided once, at the edge at which its head is
+  loaded into the output register of its receive or host buffer, from
+  ``COORD`` and ``RING_SIZE`` as they stand at that edge. The output port, the
+  turn buffers on the way and the ejection all follow from that route, and
+  every flit of the packet follows its head.
+* The VC of a packet on a transmit link is chosen when its head is sent, from
+  ``COORD``, ``RING_SIZE`` and ``DATELINE`` as they stood one cycle earlier.
+  Its body flits keep that VC.
+* No flit is lost, duplicated or reordered, packets do not interleave, every
+  credit is returned and the counters stay exact.
+
+It does not guarantee that a packet whose head is loaded while the writes are
+applied reaches the port that the old or the new configuration would choose,
+because the three registers change at different edges. A head that waits at
+its buffer output across a ``DATELINE`` write can be sent on the VC of the new
+dateline, so the dateline order of a ring no longer holds and the ring may
+deadlock. A core reset clears that state.
 
 A write is applied in the core domain, and a read samples it, within 6
 ``core_clk`` cycles of the AXI handshake. Of a write and a read to one address,

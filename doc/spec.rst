@@ -219,11 +219,27 @@ link in, one turn, link out            input register, buffer output, allocation
                                        turn queue, turn buffer, allocation into the transmit
                                        register
 each further turn                      allocation into the next turn queue, turn buffer        +2     +2
+                                       (reached only by the own-node packet, see below)
 link in, host out                      input register, buffer output, turn queue, turn         5      8
                                        buffer E, ejection output register (bypass)
 host in, first link                    input register, host buffer output, turn buffer,        4      8
                                        allocation into the transmit register
+host in, host out (own node)           input register, host buffer output, turn buffer X,      6      8
+                                       allocation into the X turn queue, turn buffer E,
+                                       ejection output register
 ====================================== ======================================================= ====== ======
+
+No packet turns twice between two links of one router. A route leads into the
+first later dimension that the packet needs, and the slice of that dimension
+always sends it out on one of its links, because the dimension is not done.
+A packet from a link with no later dimension to travel goes from its own slice
+into turn buffer E, and an injected packet enters the turn buffer of its first
+dimension directly. The only path through two turn buffers is the own-node
+packet, which enters turn buffer X from the host and turns from the X slice
+into turn buffer E. That turn costs the two stages of the further-turn row over
+the host-in path, 6 cycles against 4, and the ``latency`` run measures both.
+The row stays, because the performance model of the machine assumes it, and a
+change of the turn path must keep it.
 
 The interface note (section Latency) gives the resulting latency of each path
 as the contract, and the reference model matches it cycle for cycle. A wire
@@ -591,10 +607,12 @@ run                  what it checks
                      that any output port or turn buffer moved in a 1,000-cycle
                      window of steady traffic, which must be 1,000. Gives the
                      activity for power.
-``latency``          uncontended packets on every path with zero to three turns,
-                     host to link, link to host and own node. Prints ``FIGURE
-                     latency_margin_cycles N``, the smallest budget minus
-                     measured latency, which must be 0 or more.
+``latency``          uncontended packets on every path with and without a turn,
+                     host to link, link to host and own node, on both VCs of
+                     each link. Own-node packets of 1, 2 and 17 flits must take
+                     exactly two cycles more than a host packet to ``tx_xp``.
+                     Prints ``FIGURE latency_margin_cycles N``, the smallest
+                     budget minus measured latency, which must be 0 or more.
 ``core_reset``       core reset alone in mid-traffic, with the link partners
                      taking the links down and up. For 200 cycles before
                      ``ENABLE`` no credit on any link and ``inj_ready`` low while
@@ -612,12 +630,23 @@ run                  what it checks
 ``errors``           every error class of the interface note and its counter,
                      and headless flits after link up and after a core reset, on
                      a link and on the host port, which are dropped, counted and
-                     their credits returned.
+                     their credits returned. Heads with a length of 0, 18, 20,
+                     24 and 31 followed by the flits that the sender meant for
+                     them, on four links and on the host port. A body flit on
+                     the other VC on two links, with the sender's credits
+                     checked per VC (65 and 63) and again after the link goes
+                     down and up (64 each).
 ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                      duplication, order kept.
 ``axi``              every register, response, strobe and the write-before-read
                      rule. ``CONTROL``, and ``ENABLE`` cleared while idle, with
-                     no credit and no injection until it is set again.
+                     no credit and no injection until it is set again. Then
+                     ``COORD`` and ``RING_SIZE`` rewritten while four 17-flit
+                     packets cross the router (each keeps the route of its
+                     head), a ``DATELINE`` write while two heads wait for
+                     ``tx_yp`` (both leave on the new VC), and ``ENABLE``
+                     cleared and set three times under random traffic with the
+                     routing registers rewritten with their own values.
 ``odd_lengths``      odd-length packets alternating between VCs under backlog at
                      full rate. No loss, order kept, one flit a cycle. A lone tail
                      in a pairing register on every link VC and the host.
