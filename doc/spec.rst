@@ -424,20 +424,25 @@ register.
 The port registers' clock offsets from the mean are bounded by hold at the
 ports and by sign-off, which holds every register on a port path within 50 ps
 of the mean for ``core_clk`` (the larger of 5% of the period and 30 ps) and
-100 ps for ``cfg_clk``. Setup leaves far more room. With a zero minimum input
-delay, an input register meets hold when its lead is at least 8 ps plus its
-hold time less the shortest delay from its pin, which on the registers of run
-006 is at most 0.2 ps at FF and -13.6 ps at SS. An output register meets the
-zero minimum output delay when its clock-to-output and wire exceed 8 ps plus
-its lag before the mean, which allows it to be 44.1 ps early at FF and 98.4 ps
-at SS. The window for both clocks is therefore:
+100 ps for ``cfg_clk``. Setup leaves far more room, over 400 ps. With a zero
+minimum input delay, an input register meets hold when its lead is at least
+8 ps plus its hold time less the shortest delay from its pin. An output
+register meets the zero minimum output delay when its clock-to-output and wire
+exceed 8 ps plus its lag before the mean. The lower edge is therefore a figure
+of each register and its path, and the sign-off hold check times it register by
+register. On run 006 the most demanding input register needed a lead of 0.2 ps
+at FF and -13.6 ps at SS, and the output registers could be 44.1 ps early at
+FF and 98.4 ps at SS. The window for both clocks is:
 
-============================ ================ ================
-registers                    at FF            at SS
-============================ ================ ================
-input, lead before the mean  1 to 50 ps       -13 to 50 ps
-output, lag after the mean   -44 to 50 ps     -98 to 50 ps
-============================ ================ ================
+================================= ======================== ================
+registers                         lower edge               upper edge
+================================= ======================== ================
+input, lead before the mean       hold at the register     50 ps
+output, lag after the mean        hold at the port         50 ps
+================================= ======================== ================
+
+``make skew`` measures every port register against the 50 ps edges at SS and
+FF, and the sign-off hold check at both corners measures the lower edges.
 
 The clock tree aims the input registers about 10 to 20 ps ahead of the mean,
 so that hold is met without a delay buffer on each of some 1,200 inputs, and

@@ -120,10 +120,11 @@ set tap_short_weight 3
 set tap_tolerance 4
 set tap_rounds 5
 
-# Checks of scripts/clock_skew.tcl, in ps at each corner: the window that hold at the ports and
-# sign-off's 50 ps bar give the port registers.
-set input_lead_range {ss {-13 50} ff {1 50}}
-set output_lag_range {ss {-98 50} ff {-44 50}}
+# Checks of scripts/clock_skew.tcl, in ps at each corner. Hold at the ports sets each port
+# register's lower edge, and sign-off's hold check times it. The upper edge is sign-off's bar of
+# 50 ps from the mean, far inside what setup allows.
+set input_lead_range {ss {-50 50} ff {-50 50}}
+set output_lag_range {ss {-50 50} ff {-50 50}}
 set sram_lead_least {ff 40}
 set clock_balance_range 30
 
