@@ -81,8 +81,9 @@ hold-cells:
 	@HOLD_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/hold_cells.tcl 2>&1 \
 	  | sed -n '/^hold cells/,$$p'; exit $${PIPESTATUS[0]}
 
-# The whole sign-off run. It takes about twenty minutes and up to 36 GB, so it runs alone.
+# The whole sign-off run. Its timing audit takes about three hours a mode on the routed block, and
+# the run needs up to 36 GB. It writes its figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
 signoff-run: $(BUILD_DIR)/final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)

@@ -1,8 +1,9 @@
 include = "signoff/rtr_core.limits.toml"
 design = "design.json"
-# The timing checks share one session a mode and corner, which needs more than the default time on
-# about 130,000 placed cells.
-patience = 2
+# The timing audit asks for the paths of each of the 2,569 ports alone, twice, which took about
+# 150 to 180 minutes a mode on the routed block of run 006. Four times the default time-out leaves
+# it margin.
+patience = 4
 
 # A trial build is judged with -D build=build/NAME.
 [vars]
@@ -32,7 +33,7 @@ model = ["models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, stitched by location after global placement and reordered by clock leaf once the tree is built"
 
 # CROSSINGS
 [[crossing]]
