@@ -252,6 +252,70 @@ module rtr_tb;
     .rresp   (axi_rresp)
   );
 
+  // CYCLE MODEL
+  // The model steps at each edge on the inputs that the design samples there,
+  // and from the first reset on every output must equal the model's.
+  core_model model = new();
+  string output_names[18];
+  int first_difference[18] = '{default: 0};
+
+  initial begin
+    for (int link = 0; link < 8; link++) begin
+      output_names[link] = {"tx_", port_name(link)};
+      output_names[9 + link] = {"rx_", port_name(link), "_credit"};
+    end
+    output_names[8] = "ej";
+    output_names[17] = "inj_ready";
+  end
+
+  function automatic void model_difference(int port, string text);
+    if (first_difference[port] == 0)
+      first_difference[port] = cycle - 1;
+    fail($sformatf("model: %s", text));
+  endfunction
+
+  function automatic void compare_model();
+    for (int link = 0; link < 8; link++) begin
+      if (tx_valid[link] !== model.tx_valid(link))
+        model_difference(link, $sformatf("tx_%s_valid %b, model %b", port_name(link), tx_valid[link],
+                                         model.tx_valid(link)));
+      else if (model.tx_valid(link) && (tx_side[link] !== model.tx_side(link) || tx_flit[link] !== model.tx_flit(link)))
+        model_difference(link, $sformatf("tx_%s side %b flit %h, model %b %h", port_name(link), tx_side[link],
+                                         tx_flit[link], model.tx_side(link), model.tx_flit(link)));
+      if (rx_credit[link] !== model.rx_credit(link))
+        model_difference(9 + link, $sformatf("rx_%s_credit %b, model %b", port_name(link), rx_credit[link],
+                                             model.rx_credit(link)));
+    end
+    if (ej_valid !== model.ej_valid())
+      model_difference(8, $sformatf("ej_valid %b, model %b", ej_valid, model.ej_valid()));
+    else if (model.ej_valid() && (ej_type !== model.ej_type() || ej_flit !== model.ej_flit()))
+      model_difference(8, $sformatf("ej type %b flit %h, model %b %h", ej_type, ej_flit, model.ej_type(),
+                                    model.ej_flit()));
+    if (inj_ready !== model.inj_ready())
+      model_difference(17, $sformatf("inj_ready %b, model %b", inj_ready, model.inj_ready()));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (judge)
+      compare_model();
+    model.rst_n = core_rst_n;
+    for (int link = 0; link < 8; link++) begin
+      model.rx_valid[link] = rx_valid[link] === 1'b1;
+      model.rx_flit[link] = rx_flit[link];
+      model.rx_side[link] = rx_side[link];
+      model.rx_up[link] = rx_up[link] === 1'b1;
+      model.tx_credit[link] = tx_credit[link];
+      model.tx_up[link] = tx_up[link] === 1'b1;
+    end
+    model.inj_valid = inj_valid === 1'b1;
+    model.inj_flit = inj_flit;
+    model.inj_type = inj_type;
+    model.ej_ready = ej_ready === 1'b1;
+    model.cfg = cfg;
+    model.enable = enabled;
+    model.step();
+  end
+
   // RESET WINDOWS
   // Edges follow the reset table of the interface. k is the first edge that
   // samples the pin low and m the first that samples it high again. Ready
@@ -578,6 +642,9 @@ module rtr_tb;
   endtask
 
   function automatic void report();
+    for (int port = 0; port < 18; port++)
+      if (first_difference[port] != 0)
+        $display("model: %s first differs at cycle %0d", output_names[port], first_difference[port]);
     if (errors == 0)
       $display("BENCH PASS");
     else
