@@ -74,6 +74,22 @@ write cycles by more than one.
 
 The read side serves each VC from its oldest flit. In order of age these are
 the holding words, the SRAM, the staging word and the pairing registers.
+A lane register takes a new flit in each cycle in which it is empty or popped.
+It loads from the head holding word, else from a read that lands for its VC,
+and only while its VC has no word in the SRAM or the staging word, from the
+first pairing register or the input flit. A word that lands, or a pair that
+moves to the holding words, in the cycle in which the lane takes its first flit
+is kept with that half marked used.
+
+A full pair leaves the pairing registers in the next cycle. It goes to the
+holding words when its VC has one free, no word in the SRAM or the staging word
+and no read landing. Otherwise it is written to the SRAM in a write cycle with
+an empty staging word, or it takes the staging word, which is written in the
+next write cycle. When both VCs need the SRAM in one write cycle, VC0 writes
+and VC1 is staged. A read cycle reads one word for a VC that has words in the
+SRAM and a holding word free. Of two such VCs it serves the one with fewer
+held words, and on a tie the VC popped in the cycle before, or else the VC
+popped last.
 
 The pop of a lane arrives late in the cycle, after arbitration, so it can only
 enable loads. A read slot is therefore given to a VC before that cycle's pops
@@ -89,14 +105,20 @@ VC holds nothing older, and the uncontended latency is set by that path. A lone
 tail flit can be read from the pairing register. It does not wait for a partner,
 so the credit count stays exact.
 
-A credit is returned for each flit that leaves the buffer. With 64 entries a VC,
-a single VC keeps one flit a cycle as long as the credit round trip, from a flit
+A credit is returned for each flit that leaves the buffer. The credit of a flit
+popped at edge e is driven from edge e + 1, and that of a headless flit that
+enters the input register at edge e from edge e + 2. Credits that cannot leave
+at once, because ``ENABLE`` is 0 or another credit of the VC leaves, are owed
+and leave one a VC a cycle. With 64 entries a VC, a single VC keeps one flit a cycle as long as the credit round trip, from a flit
 leaving the sender to its credit counted again there, is at most 47 cycles,
 since a 17-flit head needs 17 of the 64 credits.
 
 The host receive buffer uses the same SRAM schedule as one queue of 128 flits,
 because the host side has no dateline. Its output register is the injection
 source of turn buffers X to W and is placed in the center band beside them.
+``inj_ready`` is registered. It is set at an edge when the buffer's copy of
+``ENABLE`` is 1 and the flits held, plus the flit in the input register, plus
+one while ``inj_ready`` is high, are fewer than 128.
 
 Slices and turn queues
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -108,9 +130,21 @@ it up to its tail. A head is sent on a link only when the VC it takes there has
 credits for the whole packet. The crossbar writes the transmit register next to
 the east pins or the turn queue.
 
+The credit counters and ``tx_<link>_up`` are registered at the slice before
+they are used. A lane can move when its head has a free output (credits for
+the whole packet on a link, a free entry in the turn queue) or when it holds
+the output of its body flit. Each buffer first picks one of its VC lanes that
+can move, and each output then grants one request by round robin over its
+inputs in the order buffer of the minus link (travelling plus), buffer of the
+plus link, turn buffer. The order moves past the winner at each head. A picked
+lane that loses the round robin leaves its buffer unpopped for that cycle. The
+dateline comparisons are registered and follow a routing register write one
+cycle late.
+
 A link buffer is popped at most once a cycle, so when both of its VC lanes can
 move, the allocator picks one. It picks the VC that holds an output for which a
-head of another input is waiting, and otherwise alternates between the two VCs.
+head of another input is waiting, and otherwise alternates between the two VCs,
+so that a pop of VC0 favours VC1 next and a pop of VC1 favours VC0.
 The held output then streams at one flit a cycle up to its tail and passes to
 the waiting input, while the other VC waits. Without the rule two held packets
 of one buffer split its pops, and an output with a second source idles inside
@@ -200,7 +234,9 @@ a transfer a cycle late and could load a new flit only every second cycle. So
 ``ej_ready`` drives the load enable of the 131 ejection output registers
 directly, besides its port register. The rest of the ejection buffer works
 from the registered copy and keeps the next flit ready beside the output
-registers. The timing of this path is in Timing budgets below.
+registers. The timing of this path is in Timing budgets below. The buffer takes
+a flit from turn buffer E whenever it held fewer than 128 flits after the
+previous edge, so its pop to the turn buffer leaves a flop.
 
 Latency
 ~~~~~~~
@@ -577,8 +613,15 @@ Verification
 ------------
 
 The self-checking top-level testbench is written from this specification and
-the reference model by an engineer other than the RTL author. It compares all ports with the reference
-model in each cycle, so latency and arbitration are checked as well as data.
+the reference model by an engineer other than the RTL author. The reference
+model steps the buffers, slices, turn queues and turn buffers of this
+specification at every edge from the port inputs alone. From the first reset
+on, the bench compares every link transmit port, the ejection port, every
+``rx_<link>_credit``, ``inj_ready`` and ``scan_out`` with it in each cycle, so
+latency and arbitration under contention are checked as well as data. The AXI
+ports are checked by the bench's master for protocol, responses and read data
+and for the edges of the interface note, but not cycle by cycle against a
+model.
 Each run is selected with ``+test=NAME``.
 
 ==================== ============================================================

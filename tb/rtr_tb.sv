@@ -256,8 +256,8 @@ module rtr_tb;
   // The model steps at each edge on the inputs that the design samples there,
   // and from the first reset on every output must equal the model's.
   core_model model = new();
-  string output_names[18];
-  int first_difference[18] = '{default: 0};
+  string output_names[19];
+  int first_difference[19] = '{default: 0};
 
   initial begin
     for (int link = 0; link < 8; link++) begin
@@ -266,6 +266,7 @@ module rtr_tb;
     end
     output_names[8] = "ej";
     output_names[17] = "inj_ready";
+    output_names[18] = "scan_out";
   end
 
   function automatic void model_difference(int port, string text);
@@ -293,6 +294,8 @@ module rtr_tb;
                                     model.ej_flit()));
     if (inj_ready !== model.inj_ready())
       model_difference(17, $sformatf("inj_ready %b, model %b", inj_ready, model.inj_ready()));
+    if (scan_out !== 16'h0000)
+      model_difference(18, $sformatf("scan_out %h in functional mode, model 0000", scan_out));
   endfunction
 
   always @(posedge core_clk) begin
@@ -642,7 +645,7 @@ module rtr_tb;
   endtask
 
   function automatic void report();
-    for (int port = 0; port < 18; port++)
+    for (int port = 0; port < 19; port++)
       if (first_difference[port] != 0)
         $display("model: %s first differs at cycle %0d", output_names[port], first_difference[port]);
     if (errors == 0)
