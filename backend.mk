@@ -55,13 +55,16 @@ $(BUILD_DIR)/final.gds: $(call hashed,$(BUILD_DIR)/final.odb flow/merge_gds.py)
 	@tail -1 $(BUILD_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# A Liberty view for each corner, each in a session of its own, and the LEF abstract and SPEF with
-# the first.
-VIEW_CORNERS = ss ff
+# A Liberty view and a SPEF for each corner, each in a session of its own, and the LEF abstract,
+# netlist and pin order with the first. The GDS, the SDC of each mode and the runs record join them.
+VIEW_CORNERS = ss tt ff
 
-$(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb flow/views.tcl $(BACKEND))
+$(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl $(BACKEND))
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(BUILD_DIR)/views_$(corner).log 2>&1 \
 	  || { grep -i error $(BUILD_DIR)/views_$(corner).log | tail -20; exit 1; };)
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(TOP).gds
+	mkdir -p $(BUILD_DIR)/views/sdc && cp constraints/*.sdc $(BUILD_DIR)/views/sdc/
+	mkdir -p $(BUILD_DIR)/views/runs && cp runs/*.rst runs/signoff.csv $(BUILD_DIR)/views/runs/
 
 # CHECKS
 # Clock offsets at the port registers and SRAMs, in OpenROAD, at each corner.

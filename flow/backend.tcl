@@ -35,6 +35,16 @@ foreach vt $vt_flavours {
 }
 lappend fast_liberty_files $platform_dir/lib/NLDM/fakeram7_64x256.lib
 
+# The typical corner serves only the hand-off views.
+set typical_liberty_files {}
+foreach vt $vt_flavours {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    lappend typical_liberty_files \
+      [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+  }
+}
+lappend typical_liberty_files $platform_dir/lib/NLDM/fakeram7_64x256.lib
+
 proc read_corner_libraries {} {
   define_corners {*}$::corners
   foreach lib $::liberty_files {
