@@ -6,7 +6,7 @@ BACKEND = flow/backend.tcl flow/scan.tcl $(FLOW)
 PNR_HOOKS ?= tools/hooks
 CLOCK_TREE_HOOK ?= $(PNR_HOOKS)/clock_tree.tcl
 
-.PHONY: cts route eco finish gds views skew hold-cells signoff-run
+.PHONY: cts route eco finish gds views skew hold-cells eco-room signoff-run
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/7_routed.odb
@@ -83,6 +83,12 @@ skew:
 hold-cells:
 	@HOLD_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/hold_cells.tcl 2>&1 \
 	  | sed -n '/^hold cells/,$$p'; exit $${PIPESTATUS[0]}
+
+# Room that the injection-reserve ECO needs on the final layout: setup slack at SS on the injection
+# request paths of turn buffers X to W, and free area beside them.
+eco-room:
+	@ROOM_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/eco_room.tcl 2>&1 \
+	  | grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|icense"; exit $${PIPESTATUS[0]}
 
 # The whole sign-off run. Its timing audit takes about three hours a mode on the routed block, and
 # the run needs up to 36 GB. It writes its figures to runs/signoff.csv.

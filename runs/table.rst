@@ -16,4 +16,5 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 004   2026-12-20 c4b444a  GDS          met          0         -2.7      0          75,888   n/a        ``004-whole-signoff``
 005   2026-12-20 087383d  GDS          +39.7        0         +0.8      0          n/a      32,268     ``005-hold-margin-sram-lead``
 006   2026-12-20 e6b822e  GDS          +52.7        0         +7.4      0          0        35,037     ``006-frozen-rtl-release``
+007   2026-12-20 170fa0f  GDS (flow)   +68.3        0         +12.5     0          0        34,290     ``007-leaf-ordered-chains``
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
