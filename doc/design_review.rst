@@ -276,3 +276,93 @@ written in the interface note.
        credit or buffer entry is lost.
      - ``+test=errors`` (lengths 0 and 20 typed as single flits, ``INJ_ERRORS``
        unchanged)
+
+Closure review
+--------------
+
+A reading of the frozen design, its layout and the sign-off results of run 006
+gave eight more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The sign-off's timing audit, which the ``sdc``, ``exceptions``,
+       ``constrained`` and ``clocks`` checks share, needs 150 to 180 minutes a
+       mode on the routed block. Run 006 stopped it at 86 minutes and listed
+       the four checks as faults of the command, which they were not.
+     - high
+     - Four times the default time-out (``patience = 4``), and the whole run
+       started first, so that the four checks reach a verdict.
+     - run 008 (whole sign-off)
+   * - S-2
+     - 26,508 hold cells on 31,643 registers, nine in ten on shift paths. The
+       chains were cut by location before the tree, and 82% of the stitches
+       joined flops of different clock leaves, up to 25 ps apart at FF.
+     - high
+     - Each chain takes the flops of one clock leaf in a row once the tree is
+       built. 7,709 hold cells remain, 4,011 of them on stitches between
+       leaves. The pre-route margin of 8 ps stays, since extraction read hold
+       up to 7.3 ps worse than the estimate at global route.
+     - run 007 (classes before and after, ``make hold-cells``), run 008
+   * - S-3
+     - The port-register windows of 10 to 20 ps lead and 0 to 30 ps lag were
+       the plan's aims for the tree, not requirements, and the pending row
+       measured the layout against them.
+     - medium
+     - The specification derives the window from hold at the ports, which
+       sets each register's lower edge, and sign-off's 50 ps bar, which sets
+       the upper. ``make skew`` measures the 50 ps edges and sign-off's hold
+       check the lower ones. The aims stay as the tree's targets.
+     - ``make skew``, sign-off ``clocks`` and ``slack``, run 008
+   * - S-4
+     - The reference model was cycle-exact only without contention, so
+       arrival cycles and arbitration order between inputs went unchecked.
+     - high
+     - The model steps the buffers, slices, turn queues and turn buffers on
+       the port inputs every cycle, and every transmit, ejection, credit,
+       ``inj_ready`` and ``scan_out`` output is compared in every cycle of all
+       twelve runs. The AXI outputs are checked for protocol, response and
+       data only. The ``last_vc`` tie-order mutant of ``u_rx_yp`` still passes
+       every run, because each tie that the runs reach follows a cycle with a
+       pop; an induction proof that the tie can't follow a cycle without one
+       did not close (its step fails at depths 16 and 28).
+     - all twelve bench runs; the mutant stays listed
+   * - S-5
+     - The starved holding-word state of row L-5 costs one idle cycle at a
+       port that should carry one flit a cycle.
+     - low
+     - Kept. The specification states the rule that produces it and its
+       reason (Receive buffers), and the reference model follows it.
+     - ``make formal``, ``+test=shared_lanes``
+   * - S-6
+     - The interface left open heads of length 0 or above 17, per-VC credit
+       totals after a body flit on the other VC, and routing writes under
+       traffic, and no run exercised the latency row of a further turn.
+     - medium
+     - Each outcome is written in the interface note and tested (rows E-1
+       and E-2 for the two faults it exposed). A packet can turn twice inside
+       a node only when it is addressed to the node itself (turn buffers X and
+       E), and that path measures the two more cycles of the row.
+     - ``+test=errors``, ``+test=latency``, ``+test=axi``
+   * - S-7
+     - The specification planned about 50,000 cells, while the frozen RTL has
+       83,580 at the lowest usable ``TURN_DEPTH``.
+     - low
+     - The specification counts the registers by unit (section Size). No
+       function was added or removed.
+     - synthesis at RTL freeze
+   * - S-8
+     - The core was 4:3, but equal margins made the die 228.366 x 300.510 um
+       (1.316:1), and the die is what integration sees.
+     - low
+     - A 4:3 die of 226.638 x 302.670 um (1.3355:1) around the same core,
+       within the outline's area goal, and narrower supply rings to fit the
+       east and west margins.
+     - run 007, the floorplan check

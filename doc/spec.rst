@@ -81,6 +81,13 @@ first pairing register or the input flit. A word that lands, or a pair that
 moves to the holding words, in the cycle in which the lane takes its first flit
 is kept with that half marked used.
 
+A VC whose holding words run dry while older flits of it still wait in the
+staging word or the SRAM cannot load its lane until the word is read back, so
+the lane misses one cycle while the VC holds flits (review row L-5). We keep
+this rule, because a load from the pairing registers or the input in that state
+would pass the older flits, and the sustained traffic that reaches the state
+once does not return to it. The reference model follows the same rule.
+
 A full pair leaves the pairing registers in the next cycle. It goes to the
 holding words when its VC has one free, no word in the SRAM or the staging word
 and no read landing. Otherwise it is written to the SRAM in a write cycle with
