@@ -3,13 +3,50 @@ Integration notes
 
 ``rtr_core`` is delivered as one flat hard block with ten SRAMs inside. The chip
 has one instance, placed in the slot between the receive link layers on its
-west side and the transmit link layers on its east side. The outline is 4:3,
-taller than wide. The planned core is 196 by 261 um, which is an estimate until
-RTL freeze, and the LEF of each revision gives the real outline.
+west side and the transmit link layers on its east side. Two revisions are
+delivered: the base, and the injection reserve ECO on the same routed layout.
+The ECO keeps the outline, the pins, the clock tree and the SRAMs of the base.
 
 The ports, registers and reset behaviour are specified in *Colemanite-RTR
 interface*, and the sizes and budgets are derived in *Colemanite-RTR
 specification*. These notes give what the chip around the block must provide.
+
+Outline
+-------
+
+================== ============================================
+item               value
+================== ============================================
+die (LEF size)     226.638 x 302.670 um, 4:3, taller than wide
+core               216.486 x 288.630 um, at (5.076, 7.020) um
+margins            5.076 um east and west, 7.020 um north and south
+layers used        M1 to M7 for signals, M1, M2, M8 and M9 for supplies
+================== ============================================
+
+The chip may route over the block only on layers above M9. The supply ring on
+M8 and M9 lies in the core margin, 1.2 um off the core.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The west and east edges carry 1,212
+pins each, 606 on M4 and 606 on M6, and each band of the block takes the pins
+of its own ports, from north to south as follows.
+
+=========== ============================= ==============================
+band        west edge                     east edge
+=========== ============================= ==============================
+X           ``rx_xp_*``, ``rx_xm_*``      ``tx_xp_*``, ``tx_xm_*``
+Y           ``rx_yp_*``, ``rx_ym_*``      ``tx_yp_*``, ``tx_ym_*``
+center      ``inj_*``                     ``ej_*``
+Z           ``rx_zp_*``, ``rx_zm_*``      ``tx_zp_*``, ``tx_zm_*``
+W           ``rx_wp_*``, ``rx_wm_*``      ``tx_wp_*``, ``tx_wm_*``
+=========== ============================= ==============================
+
+The south edge carries 143 pins on M5: the AXI4-Lite ports, the clocks, the
+resets and the scan ports, with ``core_clk`` near its middle. The pin order file
+of the hand-off views gives the edge, layer, order along the edge and position
+of every signal pin, and is the same for both revisions.
 
 Clocks
 ------
@@ -19,17 +56,21 @@ the block, and its rising edges must fall on every other ``core_clk`` rising
 edge. The two come from one source, and paths between them inside the block are
 timed as synchronous, with one ``core_clk`` period at worst.
 
-The block is timed with both clocks in phase at their pins, and its two trees
-are balanced to each other at the crossing registers. A phase difference
-between the pins comes straight out of the crossing paths. The chip must keep it
-below the worst crossing slack, setup and hold, which the run record gives for
-the signed-off layout.
+The block is timed with both clocks in phase at their pins. Its two trees are
+balanced to each other at the crossing registers, within 30 ps of each other's
+mean arrival (``make skew``). A phase difference between the pins comes
+straight out of the crossing paths, so the chip must keep it below the worst
+crossing slack, setup and hold, which the closing run record gives.
+
+Port budgets count from the mean clock arrival at the port registers, which
+the Liberty views carry as the clock's insertion delay. The port registers sit
+within 50 ps of that mean at every corner.
 
 In scan shift both clocks run at 100 MHz. There are no other clocks and no
 asynchronous crossings.
 
-Resets
-------
+Resets and bring-up
+-------------------
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. They may be asserted and
 released at any time, because each is synchronized in its own domain. The
@@ -43,41 +84,45 @@ is accepted by logic in reset. ``cfg_rst_n`` must also reset the AXI master that
 drives the block. A core reset alone leaves AXI working, and core registers then
 answer with ``SLVERR``.
 
+After every core reset the router takes no flit until software has brought it
+up in this order:
+
+1. Write ``COORD``, ``RING_SIZE`` and ``DATELINE``.
+2. In the ECO revision, write ``INJ_RESERVE`` if the reserve is to be off. It
+   resets to 1 (on), and the base reads it as 0.
+3. Set ``CONTROL.ENABLE``. Until then no receive buffer returns a credit and
+   ``inj_ready`` stays low.
+
+The routing registers must be written only while no packet is inside the
+router. The interface note says what the hardware still guarantees otherwise.
+``ENABLE`` and ``INJ_RESERVE`` may be changed under traffic. A host that was cut
+off inside a packet by a core reset may go on with the rest of it, which the
+router drops and counts in ``INJ_ERRORS``.
+
+Links
+-----
+
 A core reset discards the packets inside the router. The link layers must lower
 ``rx_<link>_up`` and ``tx_<link>_up`` at both ends of a link while either router
 is in reset, and raise them only when both are out of it. At each end of a
 link the sender's ``tx_up`` must rise at the same edge as the receiver's
 ``rx_up`` or earlier, because credits that arrive while ``tx_up`` is low are
 lost for good. The credit handshake then brings every link back without a reset
-of the neighbours. Without that, a router that resets alone can overrun its
-neighbour or lose its own credits.
-
-After every core reset the router takes no flit until software has written
-``COORD``, ``RING_SIZE`` and ``DATELINE`` and then set ``CONTROL.ENABLE``. Until
-then no receive buffer returns a credit and ``inj_ready`` stays low. A host that
-was cut off inside a packet by a core reset may go on with the rest of it, which
-the router drops and counts in ``INJ_ERRORS``.
-
-Links
------
+of the neighbours.
 
 Credits are counted per VC, with 64 entries a VC at the receiver. A single VC
 keeps one flit a cycle while the credit round trip, from a flit leaving the
 sender to its credit counted again at the sender, is at most 47 cycles. The
 receiving router returns a credit within six cycles of the flit reaching its
-pins when the flit leaves the buffer at once, and the link layers and the
-sender take the rest.
-
-Routing registers (``COORD``, ``RING_SIZE``, ``DATELINE``) should be written only
-while the router is idle. The interface note says what happens otherwise.
+pins when the flit leaves the buffer at once. After ``RX_ERRORS`` of a link grows,
+the link must be taken down and up again, because a body flit on the wrong VC
+moves one credit between the VCs (review row E-1).
 
 Port timing
 -----------
 
 Every port bit is registered next to its pin, except ``ej_ready``, which drives
-the load enable of the ejection output registers in the same cycle. Port
-budgets are the part of the cycle used outside the block, counted from the mean
-clock arrival at the port registers.
+the load enable of the ejection output registers in the same cycle.
 
 ================== =============== ============================================
 ports              budget          chip side
@@ -92,36 +137,20 @@ scan ports         40% of 10 ns    test controller, shift only
 
 Minimum input and output delays are zero. Every input is assumed driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. A weaker driver or a
-larger load must be checked against the block's Liberty view.
-
-Pins
-----
-
-The west and east edges carry 1,212 pins each, on M4 and M6. Each band of the
-block takes the pins of its own ports, from north to south as follows.
-
-=========== ============================= ==============================
-band        west edge                     east edge
-=========== ============================= ==============================
-X           ``rx_xp_*``, ``rx_xm_*``      ``tx_xp_*``, ``tx_xm_*``
-Y           ``rx_yp_*``, ``rx_ym_*``      ``tx_yp_*``, ``tx_ym_*``
-center      ``inj_*``                     ``ej_*``
-Z           ``rx_zp_*``, ``rx_zm_*``      ``tx_zp_*``, ``tx_zm_*``
-W           ``rx_wp_*``, ``rx_wm_*``      ``tx_wp_*``, ``tx_wm_*``
-=========== ============================= ==============================
-
-The south edge carries the AXI4-Lite ports, the clocks, the resets and the scan
-ports on M5, 143 pins, with ``core_clk`` near its middle. The exact position of
-each pin is in the pin order file of each revision.
+larger load must be checked against the block's Liberty views.
 
 Scan
 ----
 
-The flops are stitched into 16 chains. Chains 0 to 14 hold ``core_clk`` flops
-and chain 15 the ``cfg_clk`` flops, so no chain crosses a clock domain. ``scan_en``
-high shifts every chain at 100 MHz, and it must be held low in functional mode.
-The clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on
-the chains. The chain lengths are in the run record.
+The flops are stitched into 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` as the shift enable on the south edge. Chains 0 to 14 hold 2,102 or
+2,103 ``core_clk`` flops each and chain 15 the 104 ``cfg_clk`` flops, so no chain
+crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
+must be held low in functional mode, where every ``scan_out`` is held low. The
+clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on the
+chains. Each chain inverts at every scan flop, and the scan shift check of each
+revision gives the polarity of every chain. The ECO's new flop joins one chain,
+which is then one flop longer.
 
 SRAMs
 -----
@@ -135,35 +164,49 @@ is inside the block and does not change the timing at the pins.
 Power and IR drop
 -----------------
 
-The block has power straps on M8 and M9, and the chip grid connects to its M9
-straps. Static IR drop is limited to 2.5% per rail in all, and the drops of the
-block grid and the chip grid add. We design the block grid for half of that,
-1.25% per rail from its straps, with each SRAM counted at 3 mW at full rate and
-the cells at the activity of the workload run. The chip grid may use the rest
-of the 2.5% once the measured figure of the block is known. That figure is in
-the README. SLVT cells are at most 25% of the cells of the block, for the
-leakage budget of the chip.
+The supplies enter on M9 straps 1.6 um wide over the whole core, alternating
+between VDD and VSS every 2.7 um, and the M8 and M9 ring joins them at both
+ends. There are no M8 straps. The chip's grid or bumps connect to the M9
+straps. The block is flat, so it has no lower level to share the IR-drop limit
+with, and it takes the whole 2.5% per rail, measured from its straps, with each
+SRAM counted at 3 mW and the cells at the activity of the workload run. The
+drop of whatever feeds the straps adds to it, so the chip may use only what the
+block's measured figure (in the README) leaves of the 2.5%. SLVT cells are at
+most 25% of the cells of the block, for the leakage budget of the chip.
 
 Hand-off views
 --------------
 
-Both revisions are delivered, the base and the injection reserve ECO. The ECO
-keeps the outline, the pins and the SRAMs of the base. It turns ``INJ_RESERVE``
-into a read-write enable that resets to 1, where the base reads 0.
+``make views`` builds the views of the base into ``build/rtr_core/views`` from a
+clean checkout, and the ECO revision's go into ``build/rtr_core_eco/views``.
 
 =================== ==================================================
 view                contents
 =================== ==================================================
-GDS                 layout of the block with its SRAMs
+GDS                 layout of the block, with the SRAMs as empty cells
 LEF                 abstract with outline, pins and blockages
-Liberty             timing model at SS and FF
+Liberty             timing model at SS, TT and FF, one corner a file
 netlist             Verilog netlist of the routed block
-SPEF                parasitics of the routed block
+SPEF                parasitics of the routed block, one file a corner
 SDC                 constraints of the ``func`` and ``shift`` modes
-pin order           position and layer of every pin
-runs record         run table and the record of each deciding run
+pin order           edge, layer, order and position of every signal pin
+runs record         run table, run records and the sign-off figures
 =================== ==================================================
 
-The Makefile builds these views from a clean checkout. The figures of each
-revision and its sign-off status are in the README and in ``runs/``. A figure
-that is not there as measured is a planned value.
+The views leave out or estimate the following:
+
+* The Liberty views rest on the SRAMs' typical-only model at every corner, so
+  their SRAM paths are estimates, and they carry timing only, without power or
+  noise data.
+* The LEF abstract carries no antenna values for its pins, so the chip's
+  antenna check must treat each pin as a gate of unknown area.
+* The kit has one set of extraction rules, so the SPEF files of the three
+  corners are the same extraction.
+* The SRAMs ship with a LEF and no layout, so the GDS holds them as empty
+  cells.
+* The SDC files use the sign-off command's helper for the mean clock arrival
+  (``at_mean_arrival``), which a chip flow must provide or replace with the
+  block's measured insertion delay.
+
+The figures of each revision and its sign-off status are in the README and in
+``runs/``.

@@ -687,11 +687,10 @@ mostly at rails that end against an SRAM halo.
 Static IR drop must stay within 2.5% per rail, with each SRAM counted at 3 mW
 at full rate and the cells at the activity of the workload run.
 
-The drop inside the block adds to the drop of the chip grid that feeds its
-straps. We hold the block to half of the limit, 1.25% per rail, and leave the
-other half to the chip grid. There is no figure for the chip grid yet, so we
-start from an even split. The measured figure of the block goes into the
-README, and the chip grid may then use the rest of the 2.5%.
+The block is flat, so it has no lower level to share the limit with, and it
+takes the whole 2.5% per rail, measured from its M9 straps. The drop of
+whatever feeds the straps adds to it, so the chip may use only what the
+block's measured figure, given in the README, leaves of the 2.5%.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
