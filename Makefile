@@ -29,7 +29,7 @@ LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: all synth floorplan scan global place report picture picture-final check-floorplan early equiv bench model ci ci-bench FORCE
+.PHONY: all synth floorplan scan global place report picture picture-final check-floorplan early equiv bench model model-broken ci ci-bench FORCE
 all: report
 
 # CONTENT HASHES
@@ -120,6 +120,10 @@ bench:
 
 model:
 	$(MAKE) -C model
+
+# Broken variants of the models, each of which must fail its named check
+model-broken:
+	$(MAKE) -C model -k -j2 broken
 
 # Unit benches of the buffers, the switch and the configuration unit
 unit: buffers-check switch-check cfg-check

@@ -1,3 +1,4 @@
+SHELL   := /bin/bash
 BUILD   ?= ../build/model
 THREADS ?= 2
 MODELS  := link_credit turn_loop
@@ -5,7 +6,7 @@ MODELS  := link_credit turn_loop
 # A model that runs past five minutes has to be cut down.
 TIME_LIMIT := 300
 
-.PHONY: all $(MODELS)
+.PHONY: all broken $(MODELS)
 .SECONDARY:
 all: $(MODELS)
 
@@ -31,4 +32,38 @@ $(MODELS): %: $(BUILD)/%
 	  echo "FAIL $@: exit $$status, see $(BUILD)/$@.log"; exit 1; \
 	else \
 	  echo "PASS $@: $$states states in $$seconds s"; \
+	fi
+
+# BROKEN VARIANTS
+# Each patch in tests/cases breaks one model in one way, and passes only when
+# the check named on its Expect line fails. A variant can trip several checks,
+# and the first one reported depends on the threads, so the run explores the
+# whole space without traces and keeps one count for each failed check.
+CASES  := ../tests/cases
+BROKEN := $(patsubst $(CASES)/%.patch,%,$(wildcard $(CASES)/turn_loop-*.patch $(CASES)/link_credit-*.patch))
+
+broken: $(addprefix broken-,$(BROKEN))
+
+broken-%: $(CASES)/%.patch | $(BUILD)
+	@mkdir -p $(BUILD)/broken
+	@model=$$(echo $* | sed 's/-.*//'); \
+	expect=$$(sed -n 's/^Expect: //p' $<); \
+	if [ -z "$$expect" ]; then echo "FAIL $*: no Expect line in $<"; exit 1; fi; \
+	patch -s -o - $$model.m $< > $(BUILD)/broken/$*.m || { echo "FAIL $*: patch does not apply"; exit 1; }; \
+	rumur --threads $(THREADS) --deadlock-detection stuck --max-errors 1000000000 \
+	  --counterexample-trace off --output $(BUILD)/broken/$*.c $(BUILD)/broken/$*.m \
+	  && $(CC) -O2 -mcx16 -o $(BUILD)/broken/$* $(BUILD)/broken/$*.c -lpthread \
+	  || { echo "FAIL $*: does not build"; exit 1; }; \
+	timeout $(TIME_LIMIT) $(BUILD)/broken/$* 2>&1 \
+	  | awk '/error trace for the error/ { pending = 1; next } \
+	         pending && NF { sub(/^[ \t]+/, ""); sub(/^Assertion failed: [^ ]*: /, ""); count[$$0]++; pending = 0; next } \
+	         /error\(s\) found|states, / { print } \
+	         END { for (kind in count) print count[kind], "x", kind }' \
+	  > $(BUILD)/broken/$*.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 124 ]; then echo "FAIL $*: stopped after $(TIME_LIMIT) s"; exit 1; fi; \
+	if grep -q -F "x $$expect" $(BUILD)/broken/$*.log || grep -q -F "x invariant \"$$expect\" failed" $(BUILD)/broken/$*.log; then \
+	  echo "PASS $*: caught by \"$$expect\""; \
+	else \
+	  echo "FAIL $*: \"$$expect\" not reported, see $(BUILD)/broken/$*.log"; exit 1; \
 	fi

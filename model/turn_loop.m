@@ -18,7 +18,13 @@ type
   Tag     : 0..1;
   Waits   : 0..SOURCES;
   Run     : 0..3;
+  Pops    : 0..4;
   Supply  : enum { IDLE, RANDOM, SATURATED };
+
+  -- The enable is written under traffic only at depth 4 with stalls, and
+  -- with the second slice idle to keep the run short. One slice against
+  -- the injection source is turn buffer Y.
+  Enable  : enum { RESERVE_OFF, RESERVE_ON, RESERVE_WRITTEN };
 
   -- Random upstreams cover idle and saturated ones for safety, so the
   -- saturated runs only serve the throughput checks.
@@ -39,7 +45,8 @@ type
 var
   -- CONFIGURATION, FIXED FOR A RUN
   depth       : Depth;
-  reserve     : boolean;
+  reserve     : boolean;   -- INJ_RESERVE bit 0 as the turn buffer sees it
+  writes      : boolean;   -- the bit may change between any two cycles
   never_stall : boolean;
   supply      : array [Source] of Supply;
 
@@ -64,6 +71,7 @@ var
   expect_active : boolean;
   expect        : Flit;
   waited        : array [Source] of Waits;  -- heads granted to others while waiting
+  hold_pops     : Pops;   -- cycles with a pop while the injected head waits in front
   granted_last  : boolean;
   injection_run : Run;      -- cycles in a row with an injected flit written
 
@@ -147,6 +155,13 @@ begin
   return source_valid(s) & free_count >= needed(s);
 end;
 
+-- Whether a source comes before the injection source in the round-robin
+-- order that starts at the pointer.
+function ahead_of_injection(s : Source) : boolean;
+begin
+  return s != INJECTION & (s + SOURCES - pointer) % SOURCES < (INJECTION + SOURCES - pointer) % SOURCES;
+end;
+
 function all_saturated() : boolean;
 begin
   return (exists s : Source do supply[s] = SATURATED end)
@@ -155,11 +170,12 @@ end;
 
 -- START
 
-ruleset d : Depth; r : boolean; traffic : Traffic do
+ruleset d : Depth; enable : Enable; traffic : Traffic do
 startstate "reset"
 begin
   depth := d;
-  reserve := r;
+  reserve := enable != RESERVE_OFF;
+  writes := enable = RESERVE_WRITTEN & d = 4 & traffic = RANDOM_WITH_STALLS;
   never_stall := traffic != RANDOM_WITH_STALLS;
   switch traffic
     case RANDOM_WITH_STALLS, RANDOM_NO_STALLS:
@@ -175,6 +191,9 @@ begin
       for s : Source do
         supply[s] := SATURATED;
       end;
+  end;
+  if writes then
+    supply[SOURCES - 1] := IDLE;
   end;
 
   undefine buffer;
@@ -202,6 +221,7 @@ begin
   undefine expect;
   granted_last := false;
   injection_run := 0;
+  hold_pops := 0;
 end;
 end;
 
@@ -253,6 +273,8 @@ var flit       : Flit;
 var pop        : boolean;
 var popped     : Flit;
 var wants      : boolean;
+var front      : boolean;
+var hold       : boolean;
 var offer      : array [Source] of boolean;
 var ends       : array [Source] of boolean;
 begin
@@ -266,6 +288,7 @@ begin
   -- arbitration at packet boundaries, lock inside a packet
   grant := false;
   head_grant := false;
+  hold := false;
   if locked then
     if eligible(owner) then
       grant := true;
@@ -274,12 +297,35 @@ begin
   else
     for k := 0 to SOURCES - 1 do
       candidate := (pointer + k) % SOURCES;
-      if !grant & eligible(candidate) then
+      if !grant & !hold & eligible(candidate) then
         grant := true;
         head_grant := true;
         winner := candidate;
       end;
+
+      -- The injected head wins the order with one entry free, but the
+      -- reserve keeps it back, so no source behind it is granted either.
+      if !grant & !hold & candidate = INJECTION & injection_valid & free_count >= 1 then
+        hold := true;
+      end;
     end;
+  end;
+
+  -- the injected head waits in front of the round-robin order
+  front := !locked & injection_valid;
+  for s : Source do
+    if ahead_of_injection(s) & source_valid(s) then
+      front := false;
+    end;
+  end;
+
+  if locked & owner != INJECTION & source_valid(owner) & free_count >= 1 then
+    assert grant "network packet held inside the packet";
+  end;
+  -- Depth 3 has no entry to spare with the reserve on and can release a
+  -- hold into an empty buffer, so only depth 4 is held to this.
+  if depth >= 4 & (hold | (grant & winner = INJECTION & front & hold_pops > 0)) then
+    assert occupancy > 0 "hold left the consumer without a flit";
   end;
 
   -- loop throughput
@@ -307,6 +353,9 @@ begin
   -- grant
   if grant then
     flit := source_flit(winner);
+    if winner = INJECTION & reserve then
+      assert free_count >= 2 "injected flit took the reserved entry";
+    end;
     if head_grant then
       assert flit.seq = 0 "packet granted at a body flit";
       pointer := (winner + 1) % SOURCES;
@@ -395,6 +444,14 @@ begin
     flip_tags(popped.source);
   end;
 
+  -- Hold length, counted only while the injected head waits in front, to
+  -- keep other states unsplit.
+  if !front | (grant & winner = INJECTION) | !pop then
+    hold_pops := 0;
+  elsif hold_pops < 4 then
+    hold_pops := hold_pops + 1;
+  end;
+
   -- Throughput history, kept only where a check reads it, to avoid
   -- splitting the random runs' states.
   granted_last := grant & all_saturated();
@@ -406,6 +463,16 @@ begin
     injection_run := 0;
   end;
 end;
+end;
+
+-- REGISTER WRITE
+-- A write to INJ_RESERVE takes effect at a clock edge, so the turn buffer
+-- sees the new value from the next cycle on.
+rule "write INJ_RESERVE"
+  writes
+==>
+begin
+  reserve := !reserve;
 end;
 
 -- PROPERTIES
@@ -420,7 +487,10 @@ invariant "network sources wait for at most two packets"
   forall s : Slice do waited[s] <= SOURCES - 1 end;
 
 invariant "injection waits for at most two packets"
-  (!reserve | (never_stall & depth = 4)) -> waited[INJECTION] <= SOURCES - 1;
+  waited[INJECTION] <= SOURCES - 1;
+
+invariant "a hold lasts at most three cycles with a pop"
+  hold_pops <= 3;
 
 invariant "depth 3 with the reserve never injects three cycles in a row"
   (depth = 3 & reserve) -> injection_run < 3;
@@ -431,8 +501,11 @@ cover "depth 3 with the reserve injects two cycles in a row"
 cover "depth 4 with the reserve injects three cycles in a row"
   depth = 4 & reserve & injection_run = 3;
 
-cover "depth 3 with the reserve starves injection without stalls"
-  depth = 3 & reserve & never_stall & waited[INJECTION] = SOURCES;
+cover "injection waits two packets under the reserve"
+  reserve & waited[INJECTION] = SOURCES - 1;
 
-cover "the reserve delays injection under stalls"
-  depth = 4 & reserve & !never_stall & waited[INJECTION] = SOURCES;
+cover "a hold lasts three cycles with a pop"
+  depth = 4 & reserve & hold_pops = 3;
+
+cover "the reserve is cleared while the injected head waits in front"
+  writes & !reserve & hold_pops > 0;
