@@ -227,7 +227,8 @@ gave five more cases. Each was then run on the design as it stood.
      - A rule for the ECO: once round-robin reaches a waiting injected packet
        that the reserve masks, no new network packet is granted until two
        entries are free, and injection goes next.
-     - not built yet; the ``reserve_fairness`` run is planned with the ECO
+     - the turn model check (no-fairness variant caught), the planned
+       ``reserve_fairness`` run of the ECO bench; the rule is restated in E-1
    * - R-5
      - With one holding register a VC, odd-length packets that alternate VCs
        from one input toward one output leave an empty cycle at each VC switch
@@ -236,3 +237,107 @@ gave five more cases. Each was then run on the design as it stood.
      - Already handled by three holding words a VC (row L-1).
      - ``+test=workload`` (both VCs of ``rx_zm`` with 17-flit packets for
        ``tx_zp``, 1,000 a kcycle), ``+test=odd_lengths``
+
+Review of the injection reserve ECO
+-----------------------------------
+
+The ECO changes the arbitration of the turn buffers, so its plan was reviewed
+from the specification, the interface note and the ECO plan alone. Each case
+below was worked cycle by cycle through the plan as it stood. The ECO section of
+the specification now carries each fix, and no RTL of the ECO exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - Turn buffer W at depth 4. The X slice sends 17-flit packets back to back
+       and keeps the free count at 1 while the W slice stalls on credits, Y and
+       Z are idle, and an injected head for W waits. After each X head the
+       round robin starts at Y, so its pointer never reaches injection. Read as
+       "the priority reaches the injected packet", the hold never begins and
+       injection waits as long as X sends, which is R-4 again at Z and W. The
+       plan's other wording (injection ahead of the source) holds X.
+     - high
+     - The hold is defined by the order. The injected head takes part in the
+       base round robin with one free entry, and when it wins with fewer than
+       two free, nothing is granted and the order stays.
+     - turn model check (pointer-hold variant caught by the bound of two
+       packets), planned ``reserve_order`` run
+   * - E-2
+     - Turn buffer Y at depth 4, an X packet of 17 flits in progress, one free
+       entry, and an injected head arrives. The owner's head grant moved the
+       order past injection, so injection is ahead of the owner, and by the
+       plan's hold terms (injection request, free count, order) the owner's next
+       flit is refused with an entry free. The buffer is locked to X, so nothing
+       is granted, and the network packet loses the entry kept for it.
+     - medium
+     - The hold acts at packet boundaries only. Inside a packet only the owner
+       is eligible, a network owner with one free entry and an injected owner
+       with two.
+     - turn model check "network packet held inside the packet"
+       (hold-in-packet variant), planned ``reserve_in_packet`` run
+   * - E-3
+     - The flop is reset "like the other routing registers", which places it in
+       the configuration block on the south side. The turn column is more than
+       110 um away, about 120 ps at the loop budget's 100 ps per 90 um, so the
+       bit reaches the injection grants about 200 ps after the clock, later
+       than the network requests (180 ps), and the wire alone uses up the
+       50 ps of margin.
+     - high
+     - The flop is placed beside the turn column. Its write from the
+       configuration block and its read back are whole-cycle paths outside
+       the loop.
+     - planned timing run of the ECO (slack at SS from the flop through the
+       injection grants)
+   * - E-4
+     - "An existing clock leaf and scan chain" allows a gated leaf, where a
+       write at an edge with the gate closed is lost and the reset to 1 needs
+       the gate open, and allows chain 15 of the configuration block, which
+       would put a ``core_clk`` flop on the ``cfg_clk`` chain.
+     - medium
+     - An ungated ``core_clk`` leaf of the turn column (the one of the free
+       counts, locks and round-robin orders), and the chain among 0 to 14
+       whose strip holds the turn column, between two flops on that leaf.
+     - scan shift check of the ECO netlist (every chain, one flop more),
+       planned ``reserve_write`` run
+   * - E-5
+     - A write must take effect at ``h + 4``, one edge after the core side
+       takes the access. The base ignores writes to ``0x01C`` and keeps no
+       write strobe register for it. One new flop loaded from the request
+       decode takes effect at ``h + 3``, one edge before every other register
+       and the reference model, and a strobe register would be a second flop.
+     - medium
+     - The ``CONTROL`` write strobe register decodes both addresses, and
+       request address bit 2, still held at ``h + 4``, selects
+       ``INJ_RESERVE`` or ``CONTROL``. The read path gains bit 0 at ``0x01C``.
+     - planned ``reserve_write`` and ``axi`` runs of the ECO bench
+   * - E-6
+     - The 50 ps of setup slack planned on the injection request paths is
+       "about the delay of the compare and gate". In the SS Liberty one
+       ``AND2x2`` with a 40 ps input slew takes 45 to 47 ps into 2.9 fF and 53
+       to 55 ps into 5.8 fF, 47 to 58 ps with 5% OCV, so a gate in series uses
+       the whole margin before the wire to the free space beside the turn
+       column.
+     - medium
+     - The reserve term is formed from registers and enters a copy of the
+       injection eligibility that feeds only the injection grant. The series
+       cost is one more gate input, about 15 ps (``AND2x2`` to ``AND3x1``,
+       rising, 2.9 fF), which leaves about 35 ps for wiring.
+     - planned timing run of the ECO (at least 50 ps on the routed base before
+       the change, no negative slack after)
+   * - E-7
+     - For the second revision the interface note gave ``INJ_RESERVE`` as
+       read-only and the turn-buffer order as plain round robin, so a bench
+       written from it cannot predict when injected and network packets leave
+       a turn buffer under the reserve.
+     - low
+     - The interface note gives the register for both revisions, the rule of
+       the reserve and its hold, and the edge from which a write acts.
+     - planned ``reserve_fairness``, ``reserve_write`` and ``workload`` runs of
+       the ECO bench

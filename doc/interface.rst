@@ -281,7 +281,9 @@ two VCs of one receive buffer       each VC keeps its own order. A blocked VC ne
 turn buffer (up to four sources)    one source at a time, held from head to tail,
                                     round-robin at packet boundaries in the order
                                     injection, X, Y, Z, W slice. The order between
-                                    sources is free.
+                                    sources is free. In the second revision the
+                                    injection reserve applies (see `Injection
+                                    reserve`_).
 ejection port                       packets in the order they enter turn buffer E
 =================================== ===============================================
 
@@ -318,8 +320,8 @@ the pin rises could be taken at ``k + 2`` and then discarded.
 
 A core reset discards every packet inside the router, clears the credit
 counters, the counters of ``RX_FLITS`` to ``INJ_ERRORS``, the routing
-registers (``COORD``, ``RING_SIZE``, ``DATELINE`` and later the injection
-reserve) and ``CONTROL``. While the core is in reset no credit is returned,
+registers (``COORD``, ``RING_SIZE``, ``DATELINE`` and, in the second revision,
+``INJ_RESERVE``, which returns to 1) and ``CONTROL``. While the core is in reset no credit is returned,
 ``tx_<link>_valid`` and ``ej_valid`` are low, and ``inj_ready`` is low. Once
 software has written the routing registers again and set ``ENABLE``, the
 receive buffers advertise their space and the links recover without a reset of
@@ -351,8 +353,10 @@ offset   name             access reset       contents
                                              255, same layout
 0x018    DATELINE         RW     0           dateline position ``p`` of each
                                              dimension, same layout
-0x01C    INJ_RESERVE      RO     0           reserved for the injection reserve
-                                             enable, reads 0 in this revision
+0x01C    INJ_RESERVE      RW     1           bit 0: ``RESERVE``, the injection
+                                             reserve is on. Other bits read 0 and
+                                             ignore writes. In the first revision
+                                             the register is read-only and reads 0
 0x020    CONTROL          RW     0           bit 0: ``ENABLE``, the router takes
                                              packets. Other bits read 0 and
                                              ignore writes
@@ -440,6 +444,36 @@ edge ``w + 2``:
 An injected packet cut by clearing ``ENABLE`` keeps its turn buffer until its
 remaining flits arrive after ``ENABLE`` is set again, and network packets into
 that turn buffer wait meanwhile.
+
+Injection reserve
+-----------------
+
+In the second revision ``INJ_RESERVE.RESERVE`` limits injection into turn
+buffers X, Y, Z and W. While it is 1:
+
+* an injected flit is written into a turn buffer only while two or more of its
+  entries are free, for the head and for every later flit of the packet;
+* at a packet boundary the round robin runs as without the reserve, with the
+  injected head taking part while one entry is free. When the injected head
+  wins with fewer than two entries free, no flit is granted in that cycle and
+  the round-robin order stays as it is. Network sources behind the injected
+  head in the order are not granted until it is, and sources ahead of it are
+  granted as usual;
+* inside a network packet the reserve has no effect, and the packet's flits
+  need one free entry as without it.
+
+An injected head therefore waits for at most one packet of each network source
+of its turn buffer. The free count that the reserve reads is the one of the
+base. It falls in the cycle after a grant and rises in the second cycle after a
+flit leaves the turn buffer.
+
+Let ``w = h + 4`` be the ``core_clk`` edge at which a write to ``INJ_RESERVE``
+takes effect. The turn buffers arbitrate by the new value from the cycle after
+edge ``w``, so every flit written at edge ``w + 1`` or later was granted under
+it. Writes under traffic are allowed. Clearing the bit lets a held
+injected head in at once, and setting it inside an injected packet makes the
+rest of that packet wait for two free entries. No flit is lost, duplicated or
+reordered either way.
 
 Resets and the configuration interface
 --------------------------------------

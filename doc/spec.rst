@@ -658,21 +658,23 @@ The link credit protocol and the turn-buffer loop are model-checked in Murphi
 (``model/``) at the smallest size at which requests collide. ``make model`` runs
 both outside CI, in under five minutes each on two threads.
 
-=================== ========== ======= ============================================
-model               states     time    scope
-=================== ========== ======= ============================================
-``link_credit.m``   839,053    107 s   three routers on one ring, plus direction,
-                                       two dateline VCs of two entries, packets of
-                                       one and two flits over one or two hops,
-                                       cut-through allocation, fillers, sender
-                                       discard, link failure with separate
-                                       ``tx_up`` and ``rx_up`` edges, router reset
-``turn_loop.m``     1,441,209  130 s   one turn buffer of depth 3 or 4, with and
-                                       without the reserve, the injection source
-                                       and two two-entry turn queues, a consumer
-                                       that stalls at random, its pop one cycle
-                                       late
-=================== ========== ======= ============================================
+=================== ========== ======= ====== ============================================
+model               states     time    result scope
+=================== ========== ======= ====== ============================================
+``link_credit.m``   839,053    119 s   pass   three routers on one ring, plus direction,
+                                              two dateline VCs of two entries, packets of
+                                              one and two flits over one or two hops,
+                                              cut-through allocation, fillers, sender
+                                              discard, link failure with separate
+                                              ``tx_up`` and ``rx_up`` edges, router reset
+``turn_loop.m``     1,270,237  150 s   pass   one turn buffer of depth 3 or 4, with and
+                                              without the reserve and its fairness hold,
+                                              the injection source and two two-entry turn
+                                              queues, a consumer that stalls at random,
+                                              its pop one cycle late, and at depth 4 with
+                                              one slice ``INJ_RESERVE`` written between
+                                              any two cycles
+=================== ========== ======= ====== ============================================
 
 The link model checks that credits, flits in flight, occupied entries and
 pending fillers never exceed a buffer, that credits are exact while a link is
@@ -681,7 +683,13 @@ that after the faults stop every packet is delivered or counted as discarded
 and every counter returns to full. The turn model checks the buffer, the free
 count and the queues for overflow and underflow, packet interleaving, loss and
 order, a bounded wait for each network source, and that a consumer that never
-stalls sees no missed cycle.
+stalls sees no missed cycle. For the ECO it also checks that an injected head
+waits for at most two packets under the reserve, that a hold lasts at most
+three cycles in which the consumer pops, that the consumer finds a flit in
+every cycle of a hold at depth 4, that a network packet in progress is never
+held, and that no injected flit takes the reserved entry. The checker's stuck
+detection finds no state without a successor. Together with the bounds, a
+waiting source is therefore served whenever the consumer pops.
 
 Both pass, and each of eleven broken variants (no credit check, advertising
 before the fillers are in, no dateline switch, no sender discard, no fillers, a
@@ -703,18 +711,26 @@ design rests on are:
 * When ``tx_up`` falls inside a packet, the counters are cleared and the output
   is released at once. The input VC that fed the packet drops its remaining
   flits, fillers included, as they arrive, and returns a credit for each.
-* Under the reserve, the injection source takes part in the round-robin only
-  while two entries are free and is otherwise skipped. Network sources then
-  wait for at most two packets, but injection has no bound while the network
-  sources keep one entry free (reached at depth 4 only with consumer stalls).
+* With the reserve that only skips a masked injected head, injection had no
+  bound while the network sources kept one entry free (reached at depth 4 only
+  with consumer stalls). With the fairness hold of the ECO every source waits
+  for at most two packets at three sources, and a hold of three cycles with a
+  pop is reached, so that bound is exact.
 
 The models leave out the minus direction and shortest-path routing, real buffer
 sizes and 17-flit packets, the SRAM schedule and bypass, credit messages in
 flight (credits return at once, which adds no behaviour as long as the link
 layer drops credits in flight on a failure), resets that last several cycles,
 faulty senders, ``ENABLE`` (which only delays credits), register writes under
-traffic, four-source turn buffers and depths 5 and 6. Liveness is checked in
-the link model only. The link layer must deliver no flit or credit from before
+traffic other than ``INJ_RESERVE``, four-source turn buffers and depths 5 and 6.
+The turn model has one turn buffer and one injection register, so it leaves out
+the host buffer behind that register and the other turn buffers that share it.
+It writes ``INJ_RESERVE`` only at depth 4 with the second slice idle, which is
+turn buffer Y, to stay within five minutes, and a write acts between two
+cycles without the AXI path and its edges. The bound of three packets at turn
+buffer W therefore rests on the argument in the ECO section and on the
+``reserve_order`` run. Liveness is checked in the link model only, and the turn
+model bounds waits with counters instead. The link layer must deliver no flit or credit from before
 a failure once either end's ``up`` has risen again, lower ``up`` at both ends
 before either sees it rise, and raise the sender's ``tx_up`` no later than the
 receiver's ``rx_up``.
@@ -722,6 +738,34 @@ receiver's ``rx_up``.
 No model run gave a counterexample. The broken variants give six bench
 scenarios, listed with the bench runs that hold them in the verification plan
 of the testbench.
+
+The broken variants of the ECO's rule are patches in ``tests/cases`` that
+``make model-broken`` applies to a copy of the turn model. Each run explores the
+whole space without traces and passes only when the check named in its patch
+fails. The six runs took 7 minutes with two at a time on two threads each.
+
+======================== ====================================== ===================
+variant                  check that fails                       error states
+======================== ====================================== ===================
+no fairness hold (the    injection waits for at most two        156,412
+rule before the ECO)     packets
+hold only while the      injection waits for at most two        43,928
+pointer is at injection  packets
+hold also inside a       network packet held inside the packet  130,124
+packet
+injection grant gated    injected flit took the reserved entry  466,979
+by a registered copy of
+the free check
+hold released one cycle  a hold lasts at most three cycles      6,024
+late                     with a pop
+hold until the buffer    hold left the consumer without a flit  7,056
+drains
+======================== ====================================== ===================
+
+Most variants trip other checks as well, and four of them also report stuck
+states, which were not analysed further because the variants are wrong by
+construction. Each of these counterexamples is one of the planned bench runs
+of the ECO.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -738,43 +782,129 @@ The injection reserve ECO
 
 The ECO lets an injected flit enter turn buffer X, Y, Z or W only while two or
 more of its entries are free, which keeps the last entry for network traffic.
-An AXI4-Lite bit at ``INJ_RESERVE`` enables the rule and resets to 1. The rule
-waits for congestion runs at system level, so the base ships without it and
-both revisions are delivered.
+Bit 0 of ``INJ_RESERVE`` enables the rule and resets to 1. The rule waits for
+congestion runs at system level, so the base ships without it and both
+revisions are delivered. The ECO changes the arbitration of the turn buffers,
+and its plan was reviewed like the architecture (rows E-1 to E-7 of the review
+table).
 
-The base reserves the register address and answers a read with 0. The address
-decode and the response logic are then the same in both revisions, and the ECO
-only adds the bit. It adds one ``core_clk`` flop, reset by ``core_rst_n`` like
-the other routing registers, a few gates at the injection requests of turn
-buffers X to W and the hold on the network grants described below.
+Arbitration with the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reserve alone can lock injection out. Under saturated traffic the consumer
 of a turn buffer stalls on link credits, and a network source, for example the
 X slice at turn buffer Y, can take each entry as soon as it is freed. The free
-count then stays at 1, the reserve masks the injected request at every packet
-boundary, and round-robin grants the network source again (the turn model
-finds no bound on the wait of injection, see Model checks). The ECO therefore
-adds a second rule. When the round-robin priority reaches a waiting injected
-packet that the reserve masks, the turn buffer grants no new network packet
-until two entries are free, and then grants the injected packet. While the
-buffer drains this takes one cycle and leaves no gap at its output. For each
-network source of turn buffers Y, Z and W, the hold needs only the injection
-request, the free count and whether injection is ahead of that source in the
-round-robin order. All three are early, so the hold joins the free check and
-the late network requests pass no extra gate.
+count then stays at 1, the reserve masks the injected head at every packet
+boundary, and round-robin grants the network source again (R-4).
 
-* Test plan: ``reserve_fairness``, a bench run written with the ECO, holds turn
-  buffer Y at one free entry with X-slice traffic and checks that each injected
-  packet is granted at its round-robin turn once two entries are free, with no
-  output gap.
+The ECO therefore keeps the arbitration of the base and gates only the
+injection grant:
 
-The ECO lands inside the credit loop, on a routed base that is frozen. The clock
-tree and the SRAMs stay in place, and at most 300 cells are added or moved. The
-new flop joins an existing clock leaf and an existing scan chain. The base
-therefore keeps free space beside the turn column and timing margin on the
-injection request paths of the four turn buffers. We plan at least 50 ps of
-setup slack at SS there, about the delay of the compare and gate that the ECO
-adds.
+* At a packet boundary the round robin of the base runs, and the injected head
+  takes part in it while one entry is free.
+* When the injected head wins and fewer than two entries are free, nothing is
+  granted in that cycle. The order does not move, so every network source
+  behind the injected head stays behind it, and the injected head is granted
+  in the first cycle with two free entries. We call these cycles a hold.
+* Network sources ahead of the injected head in the order are granted as in
+  the base.
+* Inside a packet only its owner is eligible. A network owner needs one free
+  entry and an injected owner two. An injected packet therefore goes on at the
+  rate at which entries come back, and the entry that it leaves free stays
+  unused until its tail.
+
+The hold is defined by the order and not by the position of the round-robin
+pointer. At turn buffer W with only the X slice sending, the pointer moves to Y
+after every X head and never reaches injection, so a hold that waited for the
+pointer would never begin (E-1). Inside a network packet the injected head is
+always ahead of the owner, because the owner's head grant moved the order past
+it. A hold applied there would refuse the owner the entry that the reserve
+keeps for it (E-2).
+
+With the rule, an injected head waits for at most one packet of each network
+source of its buffer, so one packet at Y, two at Z and three at W. A hold lasts
+at most three cycles in which the consumer pops, because three pops bring the
+free count from 0 to 2 through the one-cycle lag of the pop. At depth 4 a hold
+starts with two or more flits in the buffer, and the consumer finds a flit in
+every cycle of the hold and in the cycle of the grant that ends it. The usual
+hold, with the count at 1 and a pop in flight, lasts one cycle. The turn model
+checks these bounds at three sources (see Model checks).
+
+Register and write timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base reserves the register address and answers a read with 0, so the
+address decode and the response logic are the same in both revisions. The ECO
+adds one ``core_clk`` flop for the bit. A write takes effect one edge after
+the core side takes the access, as for every other register. The base keeps no
+write strobe register for ``0x01C``, because it ignores writes there, and one
+new flop cannot hold both the bit and its strobe (E-5). The ECO therefore
+widens the decode of the ``CONTROL`` write strobe register to both addresses.
+At the edge where the write takes effect the request address is still held,
+and its bit 2 tells ``INJ_RESERVE`` (``0x01C``) from ``CONTROL`` (``0x020``).
+The read data path gains bit 0 at ``0x01C``.
+
+The bit acts in each cycle on the injection grants of turn buffers X to W, and
+writes under traffic are allowed. Arbitration uses the new value from the
+cycle after the edge at which the write takes effect. Clearing the bit ends a
+hold at once. Setting it inside an injected packet makes the rest of that
+packet wait for two free entries. No packet is lost, duplicated or interleaved
+either way, which the turn model checks with the bit changing between any two
+cycles.
+
+Placement, clock leaf and scan chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flop is placed beside the turn column and not with the routing
+registers in the configuration block. From the south side the bit would travel
+more than 110 um to the turn column at (98 um, 130.5 um), about 120 ps at the
+100 ps per 90 um of the loop budget. It would reach the injection grants some
+200 ps after the clock, later than the network requests at 180 ps (E-3).
+Beside the turn column it is early like the free counts. Its write from the
+configuration block and its read back are register-to-register paths of a whole
+cycle outside the loop.
+
+The flop is clocked from an ungated ``core_clk`` leaf of the turn column, one
+that clocks the free counts, locks and round-robin orders of the turn buffers.
+A flop on a gated leaf, such as that of the turn-buffer entries, would miss a
+write at an edge where that gate is closed (E-4). It joins the chain among 0 to
+14 whose strip holds the turn column, between two flops of that chain on the
+same leaf. The configuration block also holds chain 15, whose ``cfg_clk``
+flops would put two domains on one chain. The flop takes its reset from the
+reset register of the turn buffers, which is loaded from the same synchronizer
+as that of the configuration block, so the bit leaves reset at the same edge as
+the other core registers.
+
+Timing of the loop
+~~~~~~~~~~~~~~~~~~
+
+The reserve term, two or more entries free or the bit cleared, is formed from
+registers only. It enters a copy of the injected head's eligibility that feeds
+only the injection grant. The priority terms that refuse network sources behind
+the injected head keep the eligibility of the base, with one free entry. The
+late network requests then pass no new gate, and the injection request gains
+one input on its eligibility gate instead of a gate in series.
+
+The ECO needs at least 50 ps of setup slack at SS on the injection request
+paths of turn buffers X to W in the base. In the SS Liberty an ``AND2x2`` with
+a 40 ps input slew takes 45 to 47 ps into 2.9 fF and 53 to 55 ps into 5.8 fF.
+A gate in series, 47 to 58 ps with 5% OCV, would take the whole margin before
+any wire to the free space beside the turn column (E-6). Going from ``AND2x2``
+to ``AND3x1`` costs about 15 ps on the rising edge at 2.9 fF, which leaves
+about 35 ps for the wiring of the ECO. The slack of these paths on the routed
+base has not been measured yet. The timing run of the ECO gives it before and
+after the change.
+
+Frozen base and limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO lands inside the credit loop, on a routed base that is frozen. The
+clock tree and the SRAMs stay in place, and at most 300 cells are added or
+moved. By the plan above the ECO adds about 30 cells (estimate): the flop, one
+reserve term and one eligibility gate in each of the four turn buffers, the
+widened strobe decode, two address qualifiers, the read bit and repeaters on
+the two paths to the configuration block. The base keeps free space beside the
+turn column for them.
 
 The frozen base keeps its RTL and scripts, so that the build still recreates its
 database. The ECO is a script on the routed base, and its RTL and test changes
@@ -784,3 +914,43 @@ With ``TURN_DEPTH`` of at least 4, injection keeps one flit a cycle with the
 reserve on (see Turn buffer depth). The ECO revision has a separate sign-off
 configuration with the same limits, a table of what stays frozen and targets of
 its own, and the workload runs in it with the reserve on.
+
+Bench runs of the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+The runs below are planned with the ECO's bench changes and are not written
+yet. Each counterexample that the turn model gave on a broken variant of the
+rule (see Model checks) is one of them.
+
+===================== ============================================ ==========================
+run                   what it checks                               counterexample
+===================== ============================================ ==========================
+``reserve_fairness``  turn buffer Y held at one free entry by      no fairness hold, hold
+                      X-slice traffic under consumer stalls. Each  until the buffer drains
+                      injected packet is granted after at most one
+                      X packet, in the first cycle with two free
+                      entries, with no gap at the output.
+``reserve_order``     turn buffer W with only the X slice sending  hold only while the
+                      and Y and Z idle, one free entry. The        pointer is at injection
+                      injected head waits for one X packet at
+                      most.
+``reserve_in_packet`` an injected head arrives while an X packet   hold inside a packet
+                      is in progress at turn buffer Y with one
+                      free entry. The X packet takes the last
+                      entry without a lost cycle.
+``reserve_entry``     17-flit injected packets into each of X to   registered free check,
+                      W under random consumer stalls. The ports    late release of the hold
+                      match the reference model cycle for cycle,
+                      which writes no injected flit with fewer
+                      than two free entries and grants a held
+                      head in the first cycle with two.
+``reserve_write``     ``INJ_RESERVE`` cleared and set under        none (E-4, E-5)
+                      traffic during a hold and inside an injected
+                      packet, its reset value, a write taken at
+                      ``m + 3`` after a core reset and a write
+                      after a lone configuration reset, read back
+                      each time. A write with ``axi_wstrb[0]``
+                      low leaves the bit as it is.
+``workload``          the sustained workload with the reserve on,  none (DR-8)
+                      every turn buffer at 1,000 flits a kcycle
+===================== ============================================ ==========================
