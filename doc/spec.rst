@@ -661,13 +661,13 @@ both outside CI, in under five minutes each on two threads.
 =================== ========== ======= ====== ============================================
 model               states     time    result scope
 =================== ========== ======= ====== ============================================
-``link_credit.m``   839,053    119 s   pass   three routers on one ring, plus direction,
+``link_credit.m``   839,053    114 s   pass   three routers on one ring, plus direction,
                                               two dateline VCs of two entries, packets of
                                               one and two flits over one or two hops,
                                               cut-through allocation, fillers, sender
                                               discard, link failure with separate
                                               ``tx_up`` and ``rx_up`` edges, router reset
-``turn_loop.m``     1,270,237  150 s   pass   one turn buffer of depth 3 or 4, with and
+``turn_loop.m``     1,270,237  146 s   pass   one turn buffer of depth 3 or 4, with and
                                               without the reserve and its fairness hold,
                                               the injection source and two two-entry turn
                                               queues, a consumer that stalls at random,
