@@ -146,9 +146,9 @@
   endtask
 
   // ROUTING WRITES UNDER TRAFFIC
-  // COORD and RING_SIZE are rewritten while 17-flit packets cross the router with gaps on their
-  // links. Every head is at its buffer's output before the first write, and every tail arrives
-  // after the last one, so each packet must go on where its head was routed.
+  // COORD and RING_SIZE are rewritten while 17-flit packets cross the router. Every head is at its
+  // buffer's output before the first write, and every tail arrives after the last one, so each
+  // packet must go on where its head was routed.
   localparam config_t CONFIG_MOVED = '{coord: 32'h00_01_04_03, ring_size: 32'h07_08_07_06, dateline: 32'h06_04_02_02};
 
   task automatic route_kept_at_head();
@@ -178,16 +178,20 @@
     end
     repeat (6) @(posedge core_clk);
 
+    // The links pause until both writes have taken effect, so that every tail comes after them
+    // whatever the random gaps did before.
+    foreach (srcs[i])
+      rx_gap_percent[srcs[i]] = 100;
     axi_write_expect(ADDR_COORD, CONFIG_MOVED.coord, 4'hF, RESP_OKAY);
     first_effect = u_axi.write_edge + 4;
     axi_write_expect(ADDR_RING_SIZE, CONFIG_MOVED.ring_size, 4'hF, RESP_OKAY);
     last_effect = u_axi.write_edge + 4;
     wait_core_edge(last_effect + 1);
+    foreach (srcs[i])
+      rx_gap_percent[srcs[i]] = 0;
     cfg.coord = CONFIG_MOVED.coord;
     cfg.ring_size = CONFIG_MOVED.ring_size;
     wait_idle();
-    foreach (srcs[i])
-      rx_gap_percent[srcs[i]] = 0;
 
     moved = 0;
     last_head = 0;
