@@ -134,6 +134,7 @@ ci-bench:
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include backend.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks on the same layout.
