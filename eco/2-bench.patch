@@ -329,12 +329,12 @@
 +  // FAIRNESS
 +  // The X slice keeps turn buffer D (Y or W) busy with 17-flit packets for tx_dp, while the partner of
 +  // tx_dp holds its credits now and then, long enough for the router to spend all it has. Each hold
-+  // fills the turn buffer, and once the credits come
-+  // back the X slice takes every freed entry, so one entry stays free and the reserve keeps back the
-+  // injected packet that arrived meanwhile. When round robin reaches it, the turn buffer must grant
-+  // no X head until two entries are free and then grant it. Every injected packet therefore leaves
-+  // after at most one X packet that left after its arrival, and tx_dp sends a flit in every cycle
-+  // from its first flit after a hold until the next hold begins.
++  // fills the turn buffer, and once the credits come back the X slice takes every freed entry, so one
++  // entry stays free. An injected packet is offered once the router holds its credits again, and the
++  // reserve keeps it back. When round robin reaches it, the turn buffer must grant no X head until
++  // two entries are free and then grant it. Every injected packet therefore leaves after at most one
++  // X packet that left after its arrival, and tx_dp sends a flit in every cycle from 80 cycles after a
++  // hold, when the credits it owed have come back, until the next hold begins.
 +  task automatic reserve_fairness_case(int dim);
 +    localparam int ROUNDS = 5;
 +    packet injected[$];
@@ -362,12 +362,12 @@
 +        repeat (120) @(posedge core_clk);
 +        repeat (ROUNDS) begin
 +          tx_credit_hold[out] = 1;
-+          repeat ($urandom_range(40, 60)) @(posedge core_clk);
-+          injected.push_back(send(HOST, out, $urandom_range(1, MAX_LENGTH)));
-+          repeat ($urandom_range(60, 80)) @(posedge core_clk);
++          repeat ($urandom_range(100, 140)) @(posedge core_clk);
 +          tx_credit_hold[out] = 0;
-+          released.push_back(cycle);
-+          repeat (160) @(posedge core_clk);
++          released.push_back(cycle + 80);
++          repeat ($urandom_range(80, 120)) @(posedge core_clk);
++          injected.push_back(send(HOST, out, $urandom_range(1, MAX_LENGTH)));
++          repeat (100) @(posedge core_clk);
 +          held.push_back(cycle);
 +        end
 +        feeding = 0;

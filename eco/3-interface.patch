@@ -22,19 +22,20 @@
  ``tx_<link>_valid`` and ``ej_valid`` are low, and ``inj_ready`` is low. Once
  software has written the routing registers again and set ``ENABLE``, the
  receive buffers advertise their space and the links recover without a reset of
-@@ -403,8 +405,9 @@
+@@ -403,8 +405,10 @@
                                               255, same layout
  0x018    DATELINE         RW     0           dateline position ``p`` of each
                                               dimension, same layout
 -0x01C    INJ_RESERVE      RO     0           reserved for the injection reserve
 -                                             enable, reads 0 in this revision
-+0x01C    INJ_RESERVE      RW     1           bit 0: the injection reserve is on
-+                                             (see `Injection reserve`_). Other
-+                                             bits read 0 and ignore writes
++0x01C    INJ_RESERVE      RW     1           bit 0: ``RESERVE``, the injection
++                                             reserve is on (see `Injection
++                                             reserve`_). Other bits read 0 and
++                                             ignore writes
  0x020    CONTROL          RW     0           bit 0: ``ENABLE``, the router takes
                                               packets. Other bits read 0 and
                                               ignore writes
-@@ -513,6 +516,51 @@
+@@ -513,6 +517,51 @@
  remaining flits arrive after ``ENABLE`` is set again, and network packets into
  that turn buffer wait meanwhile.
  
