@@ -19,9 +19,128 @@
        ADDR_INJ_FLITS, ADDR_EJ_FLITS, ADDR_INJ_ERRORS: return REG_RW;
        default: ;
      endcase
+@@ -821,6 +822,7 @@
+   // the request.
+   class turn_buffer_model;
+     int sources;
++    bit injection;                      // source 0 is the injection lane
+     lane_t entries[$];
+     int free;
+     bit pop_seen;
+@@ -830,9 +832,21 @@
+     bit reset;
+     int grant;                          // source granted in this cycle, or -1
+ 
+-    function new(int sources);
++    // RESERVE CASES REACHED
++    // Counted over the whole run, so that a run can show that it reached the case it checks.
++    int held_heads;                     // an injected head won with one entry free
++    int held_sources;                   // the same with a network source held behind it
++    int held_flits;                     // an injected owner waited for a second free entry
++    int passed_owner;                   // a network owner took the last entry with an injected head waiting
++
++    function new(int sources, bit injection);
+       this.sources = sources;
++      this.injection = injection;
+       reset = 1;
++      held_heads = 0;
++      held_sources = 0;
++      held_flits = 0;
++      passed_owner = 0;
+       clear();
+     endfunction
+ 
+@@ -854,20 +868,46 @@
+       return entries[0];
+     endfunction
+ 
+-    function void arbitrate(bit request[4]);
++    // Under the injection reserve an injected flit needs two free entries.
++    function int entries_needed(int source, bit reserve);
++      return (injection && source == 0 && reserve) ? 2 : 1;
++    endfunction
++
++    function bit network_requests(bit request[4]);
++      for (int source = 1; source < sources; source++)
++        if (request[source])
++          return 1;
++      return 0;
++    endfunction
++
++    // At a packet boundary the injected head takes part in the round robin
++    // with one free entry. When it wins with fewer free than it needs,
++    // nothing is granted and the order stays, which holds every source
++    // behind it.
++    function void arbitrate(bit request[4], bit reserve);
+       int source;
+       grant = -1;
+       if (reset || free == 0)
+         return;
+       if (locked) begin
+-        if (request[owner])
++        if (request[owner] && free >= entries_needed(owner, reserve))
+           grant = owner;
++        else if (request[owner])
++          held_flits++;
++        if (grant > 0 && injection && request[0] && free < entries_needed(0, reserve))
++          passed_owner++;
+         return;
+       end
+       for (int i = 1; i <= sources; i++) begin
+         source = (last_winner + i) % sources;
+         if (request[source]) begin
+-          grant = source;
++          if (free >= entries_needed(source, reserve)) begin
++            grant = source;
++          end else begin
++            held_heads++;
++            if (network_requests(request))
++              held_sources++;
++          end
+           return;
+         end
+       end
+@@ -1188,6 +1228,7 @@
+     bit ej_ready;
+     config_t cfg;
+     bit enable;                         // CONTROL.ENABLE as applied in the core
++    bit reserve;                        // INJ_RESERVE.RESERVE as applied in the core
+ 
+     rx_model rx[8];
+     host_model host;
+@@ -1205,9 +1246,10 @@
+       for (int dim = 0; dim < DIMS; dim++) begin
+         slices[dim] = new(dim);
+         queues[dim] = new();
+-        turns[dim] = new(dim + 1);
++        turns[dim] = new(dim + 1, 1);
+       end
+-      turns[DIMS] = new(DIMS);
++      turns[DIMS] = new(DIMS, 0);
++      reserve = 1;
+       eject = new();
+       sync_first = 1;
+       reset_sync = 1;
+@@ -1279,7 +1321,7 @@
+           else
+             request[source] = queues[slice_index].requests(turn - slice_index - 1);
+         end
+-        turns[turn].arbitrate(request);
++        turns[turn].arbitrate(request, reserve);
+         if (turns[turn].grant >= 0) begin
+           slice_index = source_slice(turn, turns[turn].grant);
+           if (slice_index < 0) begin
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -306,6 +306,7 @@
+@@ -316,6 +316,7 @@
+     model.ej_ready = ej_ready === 1'b1;
+     model.cfg = cfg;
+     model.enable = enabled;
++    model.reserve = reserve_on;
+     model.step();
+   end
+ 
+@@ -373,6 +374,7 @@
        cfg = CONFIG_RESET;
        enabled = 0;
        disable_edge = cycle;
@@ -29,7 +148,7 @@
        for (int link = 0; link < 8; link++) begin
          rx_credit_sum_only[link] = 0;
          rx_undefined[link] = 0;
-@@ -327,6 +328,11 @@
+@@ -394,6 +396,11 @@
        end
        control_write_edge = 0;
      end
@@ -41,7 +160,7 @@
    end
  
    initial begin
-@@ -472,7 +478,7 @@
+@@ -539,7 +546,7 @@
      axi_read_expect(ADDR_COORD, 32'h0, RESP_OKAY);
      axi_read_expect(ADDR_RING_SIZE, RING_SIZE_RESET, RESP_OKAY);
      axi_read_expect(ADDR_DATELINE, 32'h0, RESP_OKAY);
@@ -50,7 +169,7 @@
      axi_read_expect(ADDR_CONTROL, 32'h0, RESP_OKAY);
      check_counters();
    endtask
-@@ -601,6 +607,7 @@
+@@ -671,6 +678,7 @@
        "turns":        test_turns();
        "ready_reset":  test_ready_reset();
        "shared_lanes": test_shared_lanes();
@@ -58,7 +177,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
          report();
-@@ -632,6 +639,7 @@
+@@ -702,6 +710,7 @@
      string line;
      least = 1 << 30;
      start_up(CONFIG_A);
@@ -66,7 +185,7 @@
      for (int phase = 0; phase < 2; phase++) begin
        if (phase == 0)
          flows = '{LINK_XM, LINK_YP, LINK_YM, LINK_ZP, LINK_ZM, LINK_WP, LINK_WM, HOST, LINK_XP};
-@@ -742,6 +750,7 @@
+@@ -812,6 +821,7 @@
  
    task automatic test_latency();
      start_up(CONFIG_C);
@@ -74,7 +193,7 @@
      for (int src = 0; src < PORTS; src++)
        for (int dst = 0; dst < PORTS; dst++) begin
          if (!path_exists(src, dst))
-@@ -768,6 +777,7 @@
+@@ -838,6 +848,7 @@
      int taken_at;
      bit [1:0] resp;
      start_up(CONFIG_B);
@@ -82,7 +201,7 @@
      all_flows(flows, ANY);
      run_traffic(300, flows, 30, MAX_LENGTH);
  
-@@ -842,6 +852,7 @@
+@@ -912,6 +923,7 @@
        fail("bench: no head on offer at the host while ENABLE is 0");
  
      configure(CONFIG_D);
@@ -90,7 +209,7 @@
      foreach (waiting[i])
        wait_done(waiting[i], 300);
      wait_idle();
-@@ -859,6 +870,7 @@
+@@ -929,6 +941,7 @@
      bit [31:0] data;
      bit [1:0] resp;
      start_up(CONFIG_C);
@@ -98,7 +217,7 @@
      all_flows(flows, ANY);
      fork
        run_traffic(900, flows, 30, MAX_LENGTH);
-@@ -880,6 +892,7 @@
+@@ -950,6 +963,7 @@
          axi_read_expect(ADDR_DATELINE, CONFIG_C.dateline, RESP_OKAY);
          axi_read_expect(ADDR_STATUS, expected_status(), RESP_OKAY);
          axi_read_expect(ADDR_CONTROL, CONTROL_ENABLE, RESP_OKAY);
@@ -106,7 +225,15 @@
          axi_write_expect(ADDR_COORD, CONFIG_C.coord, 4'hF, RESP_OKAY);
        end
      join
-@@ -1360,7 +1373,7 @@
+@@ -1345,6 +1359,7 @@
+       end
+     join
+     ej_ready_percent = 100;
++    reserve_entry();
+     finish_run();
+   endtask
+ 
+@@ -1430,7 +1445,7 @@
      axi_write_expect(ADDR_INJ_RESERVE, 32'h1, 4'hF, RESP_OKAY);
      axi_read_expect(ADDR_ID, ID_VALUE, RESP_OKAY);
      axi_read_expect(ADDR_STATUS, expected_status(), RESP_OKAY);
@@ -115,7 +242,7 @@
      foreach (unmapped[i]) begin
        axi_read_expect(unmapped[i], 32'h0, expected_resp(unmapped[i], 0));
        axi_write_expect(unmapped[i], $urandom, 4'hF, expected_resp(unmapped[i], 0));
-@@ -1469,6 +1482,7 @@
+@@ -1539,6 +1554,7 @@
      configure(CONFIG_A);
      run_traffic(300, flows, 30, MAX_LENGTH);
      directed_routing_writes();
@@ -123,7 +250,7 @@
      finish_run();
    endtask
  
-@@ -1793,6 +1807,12 @@
+@@ -1863,6 +1879,12 @@
    // has its own turn buffer and output. After the first two packets of a
    // flow its flits must leave on consecutive cycles.
    task automatic test_turns();
@@ -136,7 +263,7 @@
      int groups[5][PORTS];
      packet sent[$];
      int cycles[$];
-@@ -1802,7 +1822,6 @@
+@@ -1872,7 +1894,6 @@
      groups[2] = '{LINK_WP, IDLE, HOST, IDLE, IDLE, IDLE, IDLE, IDLE, LINK_ZP};
      groups[3] = '{HOST, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, LINK_WM};
      groups[4] = '{IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, HOST};
@@ -144,7 +271,7 @@
      for (int group = 0; group < 5; group++) begin
        sent.delete();
        for (int src = 0; src < PORTS; src++)
-@@ -1830,7 +1849,6 @@
+@@ -1900,7 +1921,6 @@
                           port_name(groups[group][src]), cycles[gap_at] - cycles[gap_at - 1] - 1, gap_at));
        end
      end
@@ -152,7 +279,7 @@
    endtask
  
    // READY PORTS IN RESET
-@@ -1867,6 +1885,9 @@
+@@ -1937,6 +1957,9 @@
        wait_idle();
        configure(CONFIG_A);
      end
@@ -162,7 +289,7 @@
  
      for (int channel = 0; channel < 3; channel++)
        for (int offset = 0; offset < 2; offset++) begin
-@@ -1886,9 +1907,11 @@
+@@ -1956,9 +1979,11 @@
            fail($sformatf("COORD after cfg reset: %h response %b", data, resp));
          axi_write_expect(ADDR_DATELINE, cfg.dateline, 4'hF, RESP_OKAY);
        end
@@ -204,8 +331,13 @@
    bit tx_up_request[8] = '{default: 0};
 --- a/tb/rtr_tb_reserve.svh
 +++ b/tb/rtr_tb_reserve.svh
-@@ -0,0 +1,309 @@
+@@ -0,0 +1,454 @@
 +  // INJECTION RESERVE
++
++  function automatic string turn_name(int dim);
++    string names[4] = '{"X", "Y", "Z", "W"};
++    return names[dim];
++  endfunction
 +
 +  // REGISTER ACCESS
 +  task automatic expect_reserve(bit value);
@@ -327,24 +459,27 @@
 +  endtask
 +
 +  // FAIRNESS
-+  // The X slice keeps turn buffer D (Y or W) busy with 17-flit packets for tx_dp, while the partner of
-+  // tx_dp holds its credits now and then, long enough for the router to spend all it has. Each hold
-+  // fills the turn buffer, and once the credits come back the X slice takes every freed entry, so one
-+  // entry stays free. An injected packet is offered once the router holds its credits again, and the
-+  // reserve keeps it back. When round robin reaches it, the turn buffer must grant no X head until
-+  // two entries are free and then grant it. Every injected packet therefore leaves after at most one
-+  // X packet that left after its arrival, and tx_dp sends a flit in every cycle from 80 cycles after a
-+  // hold, when the credits it owed have come back, until the next hold begins.
-+  task automatic reserve_fairness_case(int dim);
++  // Network sources keep turn buffer D (Y, Z or W) busy with 17-flit packets for tx_dp, while the
++  // partner of tx_dp holds its credits now and then, long enough for the router to spend all it has.
++  // Each hold fills the turn buffer, and once the credits come back the slices take every freed
++  // entry, so one entry stays free. An injected packet is offered once the router holds its credits
++  // again, and the reserve keeps it back. When round robin reaches it, the turn buffer must grant no
++  // network head until two entries are free and then grant it. Every injected packet therefore leaves
++  // after at most one packet of each network source that left after its arrival, and tx_dp sends a
++  // flit in every cycle from 80 cycles after a hold, when the credits it owed have come back, until
++  // the next hold begins.
++  task automatic reserve_fairness_case(int dim, int sources[$]);
 +    localparam int ROUNDS = 5;
 +    packet injected[$];
 +    packet network[$];
 +    int released[$];
-+    int held[$];
++    int stalled[$];
 +    int sent_at[$];
 +    int out;
-+    int ahead;
-+    int worst_ahead;
++    int ahead[PORTS];
++    int total;
++    int worst_total;
++    int held;
 +    int first;
 +    int idle;
 +    int windows;
@@ -352,11 +487,13 @@
 +    out = 2 * dim;
 +    feeding = 1;
 +    wait_idle();
++    held = model.turns[dim].held_sources;
 +    fork
 +      while (feeding) begin
 +        @(posedge core_clk);
-+        while (queued_flits(LINK_XM) < 40)
-+          network.push_back(send(LINK_XM, out, MAX_LENGTH));
++        foreach (sources[s])
++          while (queued_flits(sources[s]) < 40)
++            network.push_back(send(sources[s], out, MAX_LENGTH));
 +      end
 +      begin
 +        repeat (120) @(posedge core_clk);
@@ -368,7 +505,7 @@
 +          repeat ($urandom_range(80, 120)) @(posedge core_clk);
 +          injected.push_back(send(HOST, out, $urandom_range(1, MAX_LENGTH)));
 +          repeat (100) @(posedge core_clk);
-+          held.push_back(cycle);
++          stalled.push_back(cycle);
 +        end
 +        feeding = 0;
 +      end
@@ -376,18 +513,22 @@
 +    wait_idle();
 +
 +    // order at the turn buffer
-+    worst_ahead = 0;
++    worst_total = 0;
 +    foreach (injected[i]) begin
-+      ahead = 0;
++      ahead = '{default: 0};
++      total = 0;
 +      foreach (network[j])
 +        if (network[j].out_cycles.size() != 0 && network[j].out_cycles[0] > injected[i].in_cycle &&
-+            network[j].out_cycles[0] < injected[i].out_cycles[0])
-+          ahead++;
-+      if (ahead > worst_ahead)
-+        worst_ahead = ahead;
-+      if (ahead > 1)
-+        fail($sformatf("reserve fairness: injected packet %0d for %s left after %0d X-slice packets that came later",
-+                       injected[i].id, port_name(out), ahead));
++            network[j].out_cycles[0] < injected[i].out_cycles[0]) begin
++          ahead[network[j].src]++;
++          total++;
++        end
++      if (total > worst_total)
++        worst_total = total;
++      foreach (sources[s])
++        if (ahead[sources[s]] > 1)
++          fail($sformatf("reserve fairness: injected packet %0d for %s left after %0d packets from %s that came later",
++                         injected[i].id, port_name(out), ahead[sources[s]], port_name(sources[s])));
 +    end
 +
 +    // no idle cycle at the output between the holds
@@ -405,20 +546,99 @@
 +      foreach (sent_at[k])
 +        if (first < 0 && sent_at[k] >= released[r])
 +          first = k;
-+      if (first < 0 || sent_at[first] >= held[r])
++      if (first < 0 || sent_at[first] >= stalled[r])
 +        continue;
 +      windows++;
-+      for (int k = first + 1; k < sent_at.size() && sent_at[k] < held[r]; k++)
++      for (int k = first + 1; k < sent_at.size() && sent_at[k] < stalled[r]; k++)
 +        if (sent_at[k] != sent_at[k - 1] + 1) begin
 +          idle += sent_at[k] - sent_at[k - 1] - 1;
-+          fail($sformatf("reserve fairness: %s idles %0d cycles after cycle %0d with credits and an X-slice backlog",
++          fail($sformatf("reserve fairness: %s idles %0d cycles after cycle %0d with credits and a network backlog",
 +                         port_name(out), sent_at[k] - sent_at[k - 1] - 1, sent_at[k - 1]));
 +        end
 +    end
 +    if (windows != ROUNDS)
 +      fail($sformatf("bench: reserve fairness on %s measured %0d of %0d windows", port_name(out), windows, ROUNDS));
-+    $display("reserve fairness, turn buffer %s: %0d injected packets, at most %0d X-slice packet ahead, %0d idle cycles",
-+             port_name(out), injected.size(), worst_ahead, idle);
++
++    // The cycle model holds a network source behind the injected head in these cycles, so the ports
++    // were compared in the case that the run is for.
++    held = model.turns[dim].held_sources - held;
++    if (held == 0)
++      fail($sformatf("bench: reserve fairness on %s never held a network source behind an injected head",
++                     port_name(out)));
++    $display("reserve fairness, turn buffer %s: %0d injected packets, at most %0d network packets ahead, %0d hold cycles with a network source held, %0d idle cycles",
++             turn_name(dim), injected.size(), worst_total, held, idle);
++  endtask
++
++  // HOLD INSIDE A NETWORK PACKET
++  // The X slice streams 17-flit packets through turn buffer Y to tx_yp. A credit hold at tx_yp fills
++  // the turn buffer, and once the credits are back the X slice takes every freed entry, so one entry
++  // stays free. An injected head that arrives inside an X packet then is ahead of its owner in the
++  // round robin, but the owner must take the last entry in every cycle up to its tail. The injected
++  // packet follows that tail, before the next X packet.
++  task automatic reserve_in_packet_case();
++    localparam int ROUNDS = 4;
++    packet network[$];
++    packet injected[$];
++    packet owners[$];
++    packet next;
++    int passed[$];
++    int grants;
++    bit feeding;
++    string line;
++    feeding = 1;
++    wait_idle();
++    fork
++      while (feeding) begin
++        @(posedge core_clk);
++        while (queued_flits(LINK_XM) < 40)
++          network.push_back(send(LINK_XM, LINK_YP, MAX_LENGTH));
++      end
++      begin
++        repeat (100) @(posedge core_clk);
++        repeat (ROUNDS) begin
++          tx_credit_hold[LINK_YP] = 1;
++          repeat ($urandom_range(100, 140)) @(posedge core_clk);
++          tx_credit_hold[LINK_YP] = 0;
++          repeat (80) @(posedge core_clk);
++          @(negedge core_clk);
++          while (receiving[LINK_YP] == null || receiving[LINK_YP].src != LINK_XM || receive_index[LINK_YP] != 1)
++            @(negedge core_clk);
++          grants = model.turns[1].passed_owner;
++          owners.push_back(receiving[LINK_YP]);
++          injected.push_back(send(HOST, LINK_YP, $urandom_range(1, MAX_LENGTH)));
++          repeat (40) @(posedge core_clk);
++          passed.push_back(model.turns[1].passed_owner - grants);
++        end
++        feeding = 0;
++      end
++    join
++    wait_idle();
++
++    // the owner streams to its tail and the injected packet comes next
++    foreach (owners[i]) begin
++      for (int k = 1; k < owners[i].out_cycles.size(); k++)
++        if (owners[i].out_cycles[k] != owners[i].out_cycles[k - 1] + 1)
++          fail($sformatf("reserve in packet: X packet %0d idles at tx_yp after flit %0d with an injected head waiting",
++                         owners[i].id, k - 1));
++      next = null;
++      foreach (network[j])
++        if (network[j].out_cycles.size() != 0 && network[j].out_cycles[0] > owners[i].out_cycles[0] &&
++            (next == null || network[j].out_cycles[0] < next.out_cycles[0]))
++          next = network[j];
++      if (injected[i].out_cycles[0] < owners[i].out_cycles[$] ||
++          (next != null && next.out_cycles[0] < injected[i].out_cycles[0]))
++        fail($sformatf("reserve in packet: injected packet %0d did not follow X packet %0d at tx_yp",
++                       injected[i].id, owners[i].id));
++
++      // the cycle model saw the owner take the last entry while the injected head waited
++      if (passed[i] == 0)
++        fail($sformatf("bench: reserve in packet round %0d had no grant of the last entry to the X packet", i));
++    end
++    line = "";
++    foreach (passed[i])
++      line = {line, $sformatf(" %0d", passed[i])};
++    $display("reserve in packet, turn buffer Y: %0d injected heads inside X packets, grants of the last entry to the owner:%s",
++             injected.size(), line);
 +  endtask
 +
 +  // CAPACITY
@@ -476,6 +696,51 @@
 +    wait_idle();
 +  endtask
 +
++  // ENTRY RULE
++  // Each of turn buffers X to W takes 17-flit injected packets with 3-flit ones between them. The
++  // output starts down, so that the first short packet takes three entries and the next head waits
++  // for a second free one, and later the partner holds its credits now and then. The cycle model
++  // writes no injected flit with fewer than two free entries and grants a held head in the first
++  // cycle with two, so the ports show any other choice. Each buffer must hold a head and a flit
++  // inside a packet at least once.
++  task automatic reserve_entry();
++    int heads[4];
++    int flits[4];
++    int out;
++    int gaps;
++    gaps = inj_gap_percent;
++    inj_gap_percent = 0;
++    for (int dim = 0; dim < 4; dim++) begin
++      wait_idle();
++      out = 2 * dim;
++      heads[dim] = model.turns[dim].held_heads;
++      flits[dim] = model.turns[dim].held_flits;
++      tx_up_request[out] = 0;
++      repeat (12) @(posedge core_clk);
++      repeat (6) begin
++        void'(send(HOST, out, 3));
++        void'(send(HOST, out, MAX_LENGTH));
++      end
++      repeat (40) @(posedge core_clk);
++      tx_up_request[out] = 1;
++      repeat (3) begin
++        repeat ($urandom_range(5, 20)) @(posedge core_clk);
++        tx_credit_hold[out] = 1;
++        repeat ($urandom_range(50, 90)) @(posedge core_clk);
++        tx_credit_hold[out] = 0;
++      end
++      wait_idle();
++      heads[dim] = model.turns[dim].held_heads - heads[dim];
++      flits[dim] = model.turns[dim].held_flits - flits[dim];
++      if (heads[dim] == 0 || flits[dim] == 0)
++        fail($sformatf("bench: reserve entry at turn buffer %s held %0d heads and %0d flits, expected some of each",
++                       turn_name(dim), heads[dim], flits[dim]));
++    end
++    inj_gap_percent = gaps;
++    $display("reserve entry: hold cycles of injected heads %0d %0d %0d %0d and of flits inside packets %0d %0d %0d %0d at X to W",
++             heads[0], heads[1], heads[2], heads[3], flits[0], flits[1], flits[2], flits[3]);
++  endtask
++
 +  // TOGGLED UNDER TRAFFIC
 +  // Random traffic with partners that hold their credits now and then, so that turn buffers fill,
 +  // while the bit is cleared and set. Nothing may be lost, duplicated or reordered.
@@ -508,8 +773,15 @@
 +    start_up(CONFIG_A);
 +    expect_reserve(1);
 +    turns_at_full_rate();
-+    reserve_fairness_case(1);
-+    reserve_fairness_case(3);
++    reserve_fairness_case(1, '{LINK_XM});
++    reserve_fairness_case(2, '{LINK_XM, LINK_YM});
++
++    // With both slices sending, the X head behind the held injected head keeps the Y slice back by
++    // itself, so the Y slice also runs alone to show that the hold stops the second source too.
++    reserve_fairness_case(2, '{LINK_YM});
++
++    reserve_fairness_case(3, '{LINK_XM});
++    reserve_in_packet_case();
 +    reserve_capacity();
 +    reserve_under_traffic();
 +    finish_run();
