@@ -11,7 +11,7 @@ ECO_SIGNOFF_JOBS ?= 4
 
 eco_design = $(shell cd $(ECO_SRC) && $(PYTHON) -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
 
-.PHONY: eco-src eco-bench eco-signoff-bench
+.PHONY: eco-src eco-bench eco-bench-broken eco-signoff-bench
 
 eco-src: $(ECO_DIR)/src.done
 
@@ -40,6 +40,36 @@ eco-bench: eco-src
 	    echo "pass $$name $$(grep '^FIGURE' $(ECO_DIR)/bench/$$name.log | tr '\n' ' ')"; \
 	  else \
 	    echo "FAIL $$name, see $(ECO_DIR)/bench/$$name.log"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
+
+# BROKEN VARIANTS
+# Each patch in tests/cases/eco_bench-*.patch breaks the reserve in a copy of revision 2, or keeps
+# the bench from reaching a case, and names the run that must fail on it and a line that the
+# failure must print.
+ECO_BROKEN = $(sort $(wildcard tests/cases/eco_bench-*.patch))
+
+eco-bench-broken: eco-src
+	@mkdir -p $(ECO_DIR)/broken
+	@failed=""; \
+	for case in $(ECO_BROKEN); do \
+	  name=$$(basename $$case .patch); name=$${name#eco_bench-}; \
+	  run=$$(sed -n 's/^Run: //p' $$case); expect=$$(sed -n 's/^Expect: //p' $$case); \
+	  copy=$(ECO_DIR)/broken/$$name; \
+	  rm -rf $$copy; cp -r $(ECO_SRC) $$copy; \
+	  if ! patch -s -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case; then \
+	    echo "FAIL $$name: patch does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  (cd $$copy && $(SIM) --top $(call eco_design,["bench"]["top"]) $(call eco_design,["files"]) \
+	    $(patsubst $(ECO_SRC)/%,%,$(wildcard $(ECO_SRC)/models/*.sv)) $(addprefix -I,$(call eco_design,["bench"]["inc"])) \
+	    $(call eco_design,["bench"]["files"]) +test=$$run +period_ns=1.0) > $$copy/$$run.log 2>&1; \
+	  if grep -q -x 'BENCH PASS' $$copy/$$run.log; then \
+	    echo "FAIL $$name: $$run passes"; failed="$$failed $$name"; \
+	  elif grep -q -F "$$expect" $$copy/$$run.log; then \
+	    echo "pass $$name: $$run fails with \"$$(grep -m1 -F "$$expect" $$copy/$$run.log)\""; \
+	  else \
+	    echo "FAIL $$name: \"$$expect\" not printed, see $$copy/$$run.log"; failed="$$failed $$name"; \
 	  fi; \
 	done; \
 	test -z "$$failed"
