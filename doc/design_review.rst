@@ -227,8 +227,9 @@ gave five more cases. Each was then run on the design as it stood.
      - A rule for the ECO: once round-robin reaches a waiting injected packet
        that the reserve masks, no new network packet is granted until two
        entries are free, and injection goes next.
-     - the turn model check (no-fairness variant caught), the planned
-       ``reserve_fairness`` run of the ECO bench; the rule is restated in ECO-1
+     - the turn model check (no-fairness variant caught), the fairness cases
+       at Y, Z and W of ``+test=reserve_fairness`` in the ECO bench; the rule
+       is restated in ECO-1
    * - R-5
      - With one holding register a VC, odd-length packets that alternate VCs
        from one input toward one output leave an empty cycle at each VC switch
@@ -398,7 +399,7 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
        base round robin with one free entry, and when it wins with fewer than
        two free, nothing is granted and the order stays.
      - turn model check (pointer-hold variant caught by the bound of two
-       packets), planned ``reserve_order`` run
+       packets), the turn buffer W case of ``+test=reserve_fairness``
    * - ECO-2
      - Turn buffer Y at depth 4, an X packet of 17 flits in progress, one free
        entry, and an injected head arrives. The owner's head grant moved the
@@ -411,7 +412,8 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
        is eligible, a network owner with one free entry and an injected owner
        with two.
      - turn model check "network packet held inside the packet"
-       (hold-in-packet variant), planned ``reserve_in_packet`` run
+       (hold-in-packet variant), the in-packet case of
+       ``+test=reserve_fairness``
    * - ECO-3
      - The flop is reset "like the other routing registers", which places it in
        the configuration block on the south side. The turn column is more than
@@ -435,7 +437,8 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
        counts, locks and round-robin orders), and the chain among 0 to 14
        whose strip holds the turn column, between two flops on that leaf.
      - scan shift check of the ECO netlist (every chain, one flop more),
-       planned ``reserve_write`` run
+       ``+test=ready_reset``, ``+test=core_reset`` and the writes under
+       traffic in ``+test=reserve_fairness``
    * - ECO-5
      - A write must take effect at ``h + 4``, one edge after the core side
        takes the access. The base ignores writes to ``0x01C`` and keeps no
@@ -446,7 +449,10 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
      - The ``CONTROL`` write strobe register decodes both addresses, and
        request address bit 2, still held at ``h + 4``, selects
        ``INJ_RESERVE`` or ``CONTROL``. The read path gains bit 0 at ``0x01C``.
-     - planned ``reserve_write`` and ``axi`` runs of the ECO bench
+     - ``+test=axi`` and ``+test=ready_reset`` of the ECO bench, and the
+       capacity case of ``+test=reserve_fairness``, whose reference model takes
+       the bit from the cycle after ``h + 4`` (a copy that writes it at
+       ``h + 3`` fails there)
    * - ECO-6
      - The 50 ps of setup slack planned on the injection request paths is
        "about the delay of the compare and gate". In the SS Liberty one
@@ -469,5 +475,5 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
      - low
      - The interface note gives the register for both revisions, the rule of
        the reserve and its hold, and the edge from which a write acts.
-     - planned ``reserve_fairness``, ``reserve_write`` and ``workload`` runs of
-       the ECO bench
+     - every run of the ECO bench, whose reference model follows the reserve
+       and its hold, with every port compared in every cycle

@@ -874,16 +874,16 @@ the host buffer behind that register and the other turn buffers that share it.
 It writes ``INJ_RESERVE`` only at depth 4 with the second slice idle, which is
 turn buffer Y, to stay within five minutes, and a write acts between two
 cycles without the AXI path and its edges. The bound of three packets at turn
-buffer W therefore rests on the argument in the ECO section and on the
-``reserve_order`` run. Liveness is checked in the link model only, and the turn
-model bounds waits with counters instead. The link layer must deliver no flit or credit from before
+buffer W therefore rests on the argument in the ECO section and on the turn
+buffer W case of the ``reserve_fairness`` run. Liveness is checked in the link
+model only, and the turn model bounds waits with counters instead. The link layer must deliver no flit or credit from before
 a failure once either end's ``up`` has risen again, lower ``up`` at both ends
 before either sees it rise, and raise the sender's ``tx_up`` no later than the
 receiver's ``rx_up``.
 
 No model run gave a counterexample. The broken variants give six bench
-scenarios, listed with the bench runs that hold them in the verification plan
-of the testbench.
+scenarios, listed with the bench runs that hold them in section Bench runs of
+the ECO.
 
 The broken variants of the ECO's rule are patches in ``tests/cases`` that
 ``make model-broken`` applies to a copy of the turn model. Each run explores the
@@ -910,8 +910,8 @@ drains
 
 Most variants trip other checks as well, and four of them also report stuck
 states, which were not analysed further because the variants are wrong by
-construction. Each of these counterexamples is one of the planned bench runs
-of the ECO.
+construction. Each of these counterexamples is a case of the ECO's bench runs
+(see Bench runs of the ECO).
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,39 +1064,101 @@ its own, and the workload runs in it with the reserve on.
 Bench runs of the ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
-The runs below are planned with the ECO's bench changes and are not written
-yet. Each counterexample that the turn model gave on a broken variant of the
-rule (see Model checks) is one of them.
+In revision 2 the reference model arbitrates turn buffers X to W by the rules
+above, and the bench gives it ``INJ_RESERVE`` from the cycle after the edge at
+which a write takes effect. Every port listed under Verification is then
+compared with the model in every cycle of every run, with the reserve on from
+reset. The bench takes twelve runs at most, so each case of the ECO is a part
+of an existing run. Each case also reads from the model how many cycles it
+spent in the state that it is for, and fails when there were none:
 
-===================== ============================================ ==========================
-run                   what it checks                               counterexample
-===================== ============================================ ==========================
-``reserve_fairness``  turn buffer Y held at one free entry by      no fairness hold, hold
-                      X-slice traffic under consumer stalls. Each  until the buffer drains
-                      injected packet is granted after at most one
-                      X packet, in the first cycle with two free
-                      entries, with no gap at the output.
-``reserve_order``     turn buffer W with only the X slice sending  hold only while the
-                      and Y and Z idle, one free entry. The        pointer is at injection
-                      injected head waits for one X packet at
-                      most.
-``reserve_in_packet`` an injected head arrives while an X packet   hold inside a packet
-                      is in progress at turn buffer Y with one
-                      free entry. The X packet takes the last
-                      entry without a lost cycle.
-``reserve_entry``     17-flit injected packets into each of X to   registered free check,
-                      W under random consumer stalls. The ports    late release of the hold
-                      match the reference model cycle for cycle,
-                      which writes no injected flit with fewer
-                      than two free entries and grants a held
-                      head in the first cycle with two.
-``reserve_write``     ``INJ_RESERVE`` cleared and set under        none (ECO-4, ECO-5)
-                      traffic during a hold and inside an injected
-                      packet, its reset value, a write taken at
-                      ``m + 3`` after a core reset and a write
-                      after a lone configuration reset, read back
-                      each time. A write with ``axi_wstrb[0]``
-                      low leaves the bit as it is.
-``workload``          the sustained workload with the reserve on,  none (DR-8)
-                      every turn buffer at 1,000 flits a kcycle
-===================== ============================================ ==========================
+* an injected head that won the round robin with one free entry, with a network
+  source held behind it (``held_sources``);
+* an injected head, or an injected flit inside its packet, kept back for a
+  second free entry (``held_heads``, ``held_flits``);
+* a network owner granted the last entry while an injected head waited
+  (``passed_owner``).
+
+Each counterexample that the turn model gave on a broken variant of the rule
+(see Model checks) is one of these cases.
+
+===================== ===================== ========================================= ==========================
+case                  run                   what it checks                            counterexample
+===================== ===================== ========================================= ==========================
+fairness at Y         ``reserve_fairness``  turn buffer Y held at one free entry by   no fairness hold, hold
+                                            X-slice traffic under consumer stalls.    until the buffer drains
+                                            Each injected packet is granted after at
+                                            most one X packet that came later, with
+                                            no gap at the output.
+order at W            ``reserve_fairness``  turn buffer W with only the X slice       hold only while the
+                                            sending and Y and Z idle, one free entry. pointer is at injection
+                                            The injected head waits for one X packet
+                                            at most.
+two sources at Z      ``reserve_fairness``  turn buffer Z fed by the X and Y slices,  none
+                                            then by the Y slice alone, one free
+                                            entry. The injected head waits for at
+                                            most one packet of each slice.
+hold inside a packet  ``reserve_fairness``  an injected head arrives inside an X      hold inside a packet
+                                            packet at turn buffer Y with one free
+                                            entry. The X packet takes the last entry
+                                            in every cycle up to its tail, and the
+                                            injected packet follows that tail.
+entry rule            ``backpressure``      17-flit and 3-flit injected packets into  registered free check,
+                                            each of X to W, with the output down at   late release of the hold
+                                            first and credit holds later. No injected
+                                            flit is written with fewer than two free
+                                            entries, and a held head is granted in
+                                            the first cycle with two.
+register              ``axi``               reset value, strobes, address bits 1:0,   none (ECO-5)
+                                            ``CONTROL`` and ``INJ_RESERVE`` written
+                                            in turn, a write and a read together.
+write at a reset      ``ready_reset``,      a write taken at ``m + 3`` after a core   none (ECO-4, ECO-5)
+                      ``core_reset``        reset is applied, one at ``m + 2`` gets
+                                            ``SLVERR``, a lone configuration reset
+                                            keeps the bit, and a core reset returns
+                                            it to 1.
+write under traffic   ``reserve_fairness``  cleared while an injected packet at X     none (ECO-4, ECO-5)
+                                            waits for its second free entry (one more
+                                            flit is taken) and set again, then
+                                            toggled ten times under random traffic
+                                            with credit holds.
+sustained workload    ``workload``          the workload with the reserve on, every   none (DR-8)
+                                            turn buffer at 1,000 flits a kcycle
+===================== ===================== ========================================= ==========================
+
+Each of these checks was seen to fail on a broken copy of revision 2.
+``make eco-bench-broken`` applies each patch ``tests/cases/eco_bench-*.patch``
+to a copy, runs the run named in it with only the case that the patch is for,
+and passes only when that run fails with the line named in the patch.
+
+========================== ======================= ======================================
+broken copy                case kept               first failure
+========================== ======================= ======================================
+hold also inside a network hold inside a packet    ``rx_xm_credit`` differs from the
+packet                                             model, once in each round
+hold stops only the first  two sources at Z        ``tx_zp`` differs from the model once
+network source                                     the Y slice sends alone
+no fairness hold           fairness at Y           ``tx_yp`` differs from the model
+hold until the buffer      fairness at Y           ``tx_yp_valid`` is low where the
+drains                                             model sends
+hold only while injection  order at W              ``rx_xm_credit`` differs from the
+is first in the round                              model
+robin (ECO-1)
+injection grant from a     entry rule              ``tx_xp`` differs from the model
+registered check
+reserve seen one cycle     write under traffic     ``inj_ready`` differs from the model
+late by the turn buffers                           after the bit is cleared
+write taking effect at     write under traffic     ``inj_ready`` differs from the model
+``h + 3`` (ECO-5)                                  after the bit is cleared
+reserve cleared by the     fairness at Y, hold     the counts of the states reached are
+bench                      inside a packet         zero
+========================== ======================= ======================================
+
+The hold released one cycle late, a counterexample of the turn model, has no
+broken copy of the RTL, so its case is not shown to catch it.
+
+The order checks at the output (at most one packet of each network source
+ahead, the injected packet right after the owner's tail) did not fire on the
+copy with the hold inside a packet. The turn buffer still holds two flits
+there, so the output does not idle, and only the credit timing of ``rx_xm``,
+which the model predicts, shows the lost grant.
