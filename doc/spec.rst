@@ -1069,7 +1069,8 @@ above, and the bench gives it ``INJ_RESERVE`` from the cycle after the edge at
 which a write takes effect. Every port listed under Verification is then
 compared with the model in every cycle of every run, with the reserve on from
 reset. The bench takes twelve runs at most, so each case of the ECO is a part
-of an existing run. Each case also reads from the model how many cycles it
+of an existing run, and ``reserve_fairness`` takes the place of ``turns``,
+whose case it runs first. Each case also reads from the model how many cycles it
 spent in the state that it is for, and fails when there were none:
 
 * an injected head that won the round robin with one free entry, with a network
