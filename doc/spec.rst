@@ -549,7 +549,7 @@ SRAMs, 10 x 33.25 x 46.8 um           15,561 um2
 cells and SRAMs                       28,744 um2
 core at 46%                           62,488 um2
 core, whole sites and rows            216.486 x 288.630 um (62,484 um2, 46.00%)
-die, 4:3 around the core             226.638 x 302.670 um (68,597 um2)
+die, 4:3 around the core              226.638 x 302.670 um (68,597 um2)
 ===================================== ==============
 
 The core width is sqrt(62,488 x 3/4) = 216.49 um, rounded up to 4,009 sites of

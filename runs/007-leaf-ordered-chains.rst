@@ -1,5 +1,5 @@
 007 Scan chains by clock leaf and a 4:3 die
-==========================================
+===========================================
 
 Run 006 ended with 26,508 hold cells on 31,643 registers. We counted them by
 the start and the endpoints of the path that each one serves (``make
