@@ -135,6 +135,9 @@ ci-bench:
 # CLOCK TREE, ROUTING AND HAND-OFF
 include backend.mk
 
+# INJECTION RESERVE ECO
+include eco_reserve.mk
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks on the same layout.
 .PHONY: signoff
