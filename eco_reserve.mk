@@ -1,73 +1,75 @@
 # INJECTION RESERVE ECO
 # The patched RTL is synthesized on its own, its change is found against the routed base by
 # cut points and copied into the base database, which is then placed, routed and filled.
+# The patch set's include, where present, makes the patched copy in build/eco/src, and this file
+# reads it.
 ECO_BASE ?= $(BUILD_DIR)
-ECO_DIR ?= build/rtr_core_eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+RESERVE_DIR ?= build/rtr_core_eco
 ECO_SRC ?= build/eco/src
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_LIMIT = 300
-ECO_SETUP_REPAIR ?= 0
-ECO_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+RESERVE_SRC_DONE ?= build/eco/src.done
+RESERVE_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+RESERVE_LIMIT = 300
+RESERVE_SETUP_REPAIR ?= 1
+RESERVE_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: eco-reserve eco-reserve-src eco-reserve-equiv eco-reserve-scan
+.PHONY: eco-reserve eco-reserve-equiv eco-reserve-scan
 
-eco-reserve: $(ECO_DIR)/final.gds
+eco-reserve: $(RESERVE_DIR)/final.gds
 
 # PATCHED SOURCES
-eco-reserve-src: $(ECO_SRC)/.patched
-
-$(ECO_SRC)/.patched: $(RTL) $(ECO_PATCHES)
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no RTL patch in eco/"; exit 1; }
+ifeq ($(wildcard eco/eco.mk),)
+$(RESERVE_SRC_DONE): $(RTL) $(sort $(wildcard eco/*.patch))
+	@test -n "$(wildcard eco/*.patch)" || { echo "eco: no RTL patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/
-	for patch in $(abspath $(ECO_PATCHES)); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+endif
 
 # SYNTHESIS
-$(ECO_DIR)/synth.v: $(ECO_SRC)/.patched $(SYNTH_SDC) $(SYNTH_SCRIPT) flow/config.tcl
-	@mkdir -p $(ECO_DIR)
-	rm -rf $(ECO_DIR)/stages
-	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_DIR) constraints/rtr_core_func.sdc $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
-	@grep -A6 "^cells" $(ECO_DIR)/synth.log
+$(RESERVE_DIR)/synth.v: $(RESERVE_SRC_DONE) $(SYNTH_SDC) $(SYNTH_SCRIPT) flow/config.tcl
+	@mkdir -p $(RESERVE_DIR)
+	rm -rf $(RESERVE_DIR)/stages
+	$(SYNTH) $(SYNTH_SCRIPT) $(RESERVE_DIR) constraints/rtr_core_func.sdc $(RESERVE_RTL) > $(RESERVE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(RESERVE_DIR)/synth.log; exit 1; }
+	@grep -A6 "^cells" $(RESERVE_DIR)/synth.log
 
 # CUT POINTS
-$(ECO_DIR)/base.v: $(ECO_BASE)/8_eco.odb flow/reserve_base.tcl
-	@mkdir -p $(ECO_DIR)
-	ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) $(PNR) flow/reserve_base.tcl > $(ECO_DIR)/base.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/base.log; exit 1; }
+$(RESERVE_DIR)/base.v: $(ECO_BASE)/8_eco.odb flow/reserve_base.tcl
+	@mkdir -p $(RESERVE_DIR)
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_base.tcl > $(RESERVE_DIR)/base.log 2>&1 \
+	  || { tail -20 $(RESERVE_DIR)/base.log; exit 1; }
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/base.v $(ECO_DIR)/synth.v scripts/reserve_patch.py
-	$(PYTHON) scripts/reserve_patch.py --base $(ECO_DIR)/base.v --new $(ECO_DIR)/synth.v \
-	  --places $(ECO_DIR)/base_places.txt --patch $@.part --report $(ECO_DIR)/patch.rpt \
-	  --limit $(ECO_LIMIT) $(ECO_LIBS) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+$(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/reserve_patch.py
+	$(PYTHON) scripts/reserve_patch.py --base $(RESERVE_DIR)/base.v --new $(RESERVE_DIR)/synth.v \
+	  --places $(RESERVE_DIR)/base_places.txt --patch $@.part --report $(RESERVE_DIR)/patch.rpt \
+	  --limit $(RESERVE_LIMIT) $(RESERVE_LIBS) > $(RESERVE_DIR)/patch.log 2>&1 || { tail -20 $(RESERVE_DIR)/patch.log; exit 1; }
 	mv $@.part $@
-	@grep -v "^  " $(ECO_DIR)/patch.rpt
+	@grep -v "^  " $(RESERVE_DIR)/patch.rpt
 
 # LAYOUT
-$(ECO_DIR)/final.odb: $(ECO_DIR)/patch.tcl flow/reserve_eco.tcl $(BACKEND)
-	ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(PNR) flow/reserve_eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || { grep -i "error" $(ECO_DIR)/eco.log | tail -20; exit 1; }
-	@sed -n '1,8p' $(ECO_DIR)/reports/eco_reserve.rpt
+$(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/patch.tcl flow/reserve_eco.tcl $(BACKEND)
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) ECO_SETUP_REPAIR=$(RESERVE_SETUP_REPAIR) $(PNR) flow/reserve_eco.tcl > $(RESERVE_DIR)/eco.log 2>&1 \
+	  || { grep -i "error" $(RESERVE_DIR)/eco.log | tail -20; exit 1; }
+	@sed -n '1,8p' $(RESERVE_DIR)/reports/eco_reserve.rpt
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
+$(RESERVE_DIR)/final.gds: $(RESERVE_DIR)/final.odb flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(RESERVE_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
 	  -rd tech=$(GDS_TECH) -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
-	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; rm -f $@; exit 1; }
-	@tail -1 $(ECO_DIR)/gds.log
+	  > $(RESERVE_DIR)/gds.log 2>&1 || { tail -20 $(RESERVE_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(RESERVE_DIR)/gds.log
 
 # CHECKS
 # The routed netlist against the patched RTL, and a shift through every chain with the new flop.
-eco-reserve-equiv: EQUIV_DIR = $(ECO_DIR)/equiv
-eco-reserve-equiv: EQUIV_NETLIST = $(ECO_DIR)/final_logic.v
-eco-reserve-equiv: EQUIV_STAGES = $(ECO_DIR)/stages
-eco-reserve-equiv: RTL = $(ECO_RTL)
-eco-reserve-equiv: $(ECO_DIR)/final.odb
+eco-reserve-equiv: EQUIV_DIR = $(RESERVE_DIR)/equiv
+eco-reserve-equiv: EQUIV_NETLIST = $(RESERVE_DIR)/final_logic.v
+eco-reserve-equiv: EQUIV_STAGES = $(RESERVE_DIR)/stages
+eco-reserve-equiv: RTL = $(RESERVE_RTL)
+eco-reserve-equiv: $(RESERVE_DIR)/final.odb
 	$(run_equiv)
 
-eco-reserve-scan: $(ECO_DIR)/final.odb
-	$(MAKE) scan-shift NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco
+eco-reserve-scan: $(RESERVE_DIR)/final.odb
+	$(MAKE) scan-shift NETLIST=$(RESERVE_DIR)/final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco

@@ -216,9 +216,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $open_insts] cells and [dict size $open_nets] nets open to repair"
-# Setup and slew are repaired before routing only on request, since the estimates of the patched
-# nets flag paths that meet timing once extracted.
-if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+# Setup and slew repair can be left out to see the patch alone. Copied gates keep the size that
+# synthesis gave them for their own loads, which can be far weaker than a re-driven base net needs.
+if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }
