@@ -51,3 +51,29 @@ printf '%s\n' \
   "log_file: 'equiv.log'" > $(EQUIV_DIR)/job.yaml
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 endef
+
+# NETLIST AGAINST NETLIST
+# Two netlists with the same register names, compared register by register with scan_en held low
+# and, as in run_equiv, without the rule against new readers of clock gate enables and other
+# controls. Exit 0 is equal and 1 a difference, whose witness the report keeps and PAIR_WITNESS turns into
+# simulation patterns. It runs in a subshell in the real folder, with its inputs one level below,
+# for the reasons above, so that a recipe can call it inside a loop.
+PAIR_CHECK = eqcheck
+PAIR_BUDGET_S = 900
+PAIR_WITNESS = tools/hooks/witness.py
+
+pair_check = (rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v \
+  && printf '%s\n' \
+    "input_paths: ['in/golden.v', 'in/candidate.v']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+    "registers: paired" \
+    "clock: ['core_clk', 'cfg_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "threads: 8" \
+    "budget_wall_s: $(PAIR_BUDGET_S)" \
+    "report_json: 'report.json'" \
+    "log_file: 'check.log'" > $(3)/job.yaml \
+  && cd $$(realpath $(3)) && $(PAIR_CHECK) --config job.yaml > run.log 2>&1)
