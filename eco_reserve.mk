@@ -9,7 +9,6 @@ ECO_SRC ?= build/eco/src
 RESERVE_SRC_DONE ?= build/eco/src.done
 RESERVE_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 RESERVE_LIMIT = 300
-RESERVE_SETUP_REPAIR ?= 1
 RESERVE_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -24,7 +23,7 @@ $(RESERVE_SRC_DONE): $(RTL) $(sort $(wildcard eco/*.patch))
 	@test -n "$(wildcard eco/*.patch)" || { echo "eco: no RTL patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/
+	cp -r design.json rtl tb models constraints doc $(ECO_SRC)/
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 endif
@@ -43,16 +42,36 @@ $(RESERVE_DIR)/base.v: $(ECO_BASE)/8_eco.odb flow/reserve_base.tcl
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_base.tcl > $(RESERVE_DIR)/base.log 2>&1 \
 	  || { tail -20 $(RESERVE_DIR)/base.log; exit 1; }
 
-$(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/reserve_patch.py
-	$(PYTHON) scripts/reserve_patch.py --base $(RESERVE_DIR)/base.v --new $(RESERVE_DIR)/synth.v \
-	  --places $(RESERVE_DIR)/base_places.txt --patch $@.part --report $(RESERVE_DIR)/patch.rpt \
-	  --limit $(RESERVE_LIMIT) $(RESERVE_LIBS) > $(RESERVE_DIR)/patch.log 2>&1 || { tail -20 $(RESERVE_DIR)/patch.log; exit 1; }
-	mv $@.part $@
+# Random patterns can miss a change behind a wide decode. Each round checks the patched base
+# against the new netlist register by register, and a difference comes back as patterns for the
+# next round.
+RESERVE_ROUNDS = 10
+
+$(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/reserve_patch.py $(PAIR_WITNESS)
+	rm -f $(RESERVE_DIR)/witness.jsonl $@
+	for round in $$(seq $(RESERVE_ROUNDS)); do \
+	  $(PYTHON) scripts/reserve_patch.py --base $(RESERVE_DIR)/base.v --new $(RESERVE_DIR)/synth.v \
+	    --places $(RESERVE_DIR)/base_places.txt --patch $@.part --report $(RESERVE_DIR)/patch.rpt \
+	    --patterns $(RESERVE_DIR)/witness.jsonl --patched $(RESERVE_DIR)/patched.v \
+	    --limit $(RESERVE_LIMIT) $(RESERVE_LIBS) > $(RESERVE_DIR)/patch.log 2>&1 \
+	    || { tail -20 $(RESERVE_DIR)/patch.log; exit 1; }; \
+	  $(call pair_check,$(RESERVE_DIR)/synth.v,$(RESERVE_DIR)/patched.v,$(RESERVE_DIR)/pair); status=$$?; \
+	  echo "patch round $$round: $$(grep -m1 "^cells added" $(RESERVE_DIR)/patch.rpt), check exit $$status"; \
+	  if [ $$status -eq 0 ]; then mv $@.part $@; break; fi; \
+	  [ $$status -eq 1 ] || { tail -20 $(RESERVE_DIR)/pair/run.log; exit 1; }; \
+	  $(PYTHON) $(PAIR_WITNESS) $(RESERVE_DIR)/pair/report.json $(RESERVE_DIR)/witness.jsonl || exit 1; \
+	done
+	@test -f $@ || { echo "eco: the patched base still differs after $(RESERVE_ROUNDS) rounds"; exit 1; }
 	@grep -v "^  " $(RESERVE_DIR)/patch.rpt
 
 # LAYOUT
-$(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/patch.tcl flow/reserve_eco.tcl $(BACKEND)
-	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) ECO_SETUP_REPAIR=$(RESERVE_SETUP_REPAIR) $(PNR) flow/reserve_eco.tcl > $(RESERVE_DIR)/eco.log 2>&1 \
+# The patch is placed and routed first, and repaired on its extracted wires in a second session.
+$(RESERVE_DIR)/reserve_routed.odb: $(RESERVE_DIR)/patch.tcl flow/reserve_route.tcl flow/reserve_procs.tcl $(BACKEND)
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_route.tcl > $(RESERVE_DIR)/route.log 2>&1 \
+	  || { grep -i "error" $(RESERVE_DIR)/route.log | tail -20; exit 1; }
+
+$(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/reserve_routed.odb flow/reserve_eco.tcl flow/reserve_procs.tcl $(BACKEND)
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_eco.tcl > $(RESERVE_DIR)/eco.log 2>&1 \
 	  || { grep -i "error" $(RESERVE_DIR)/eco.log | tail -20; exit 1; }
 	@sed -n '1,8p' $(RESERVE_DIR)/reports/eco_reserve.rpt
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source flow/reserve_procs.tcl
 # Four threads, fixed, so that the router's result repeats.
 set_thread_count 4
 
@@ -9,185 +10,43 @@ set reports $build_dir/reports
 file mkdir $reports
 
 read_corner_libraries
-read_db $base_dir/8_eco.odb
-read_guides $base_dir/6_global.guide
+read_db $build_dir/reserve_routed.odb
+read_guides $build_dir/reserve_routed.guide
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer
 set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 foreach corner $corners {
-  read_spef -corner $corner $base_dir/8_eco.spef
+  read_spef -corner $corner $build_dir/reserve_routed.spef
 }
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+set base_cells {}
+set file [open $build_dir/base_cells.txt]
+while {[gets $file line] >= 0} {
+  dict set base_cells [lindex $line 0] [lrange $line 1 end]
 }
-
-# PATCH
-# The cut-point search writes the change as calls of these procs.
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "eco: no net $name"
-  }
-  return $net
-}
-
-proc find_iterm {inst_name pin} {
-  set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: $inst_name has no pin $pin"
-  }
-  return $iterm
-}
-
-proc patch_net {name} {
-  odb::dbNet_create $::block $name
-}
-
-proc patch_cell {name master x y} {
-  set lib_master [[ord::get_db] findMaster $master]
-  if {$lib_master eq "NULL"} {
-    error "eco: no master $master"
-  }
-  set inst [odb::dbInst_create $::block $lib_master $name]
-  set left [expr {round($x * $::units - [$lib_master getWidth] / 2.0)}]
-  set bottom [expr {round($y * $::units - [$lib_master getHeight] / 2.0)}]
-  $inst setLocation $left $bottom
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of the base that lose or gain a pin are routed again.
-set patched_nets {}
-
-proc patch_release {inst pin} {
-  set iterm [find_iterm $inst $pin]
-  lappend ::patched_nets [$iterm getNet]
-  $iterm disconnect
-}
-
-proc patch_connect {inst pin net} {
-  set iterm [find_iterm $inst $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend ::patched_nets [$iterm getNet]
-    $iterm disconnect
-  }
-  $iterm connect [find_net $net]
-  lappend ::patched_nets [$iterm getNet]
-}
-
-# The new flop takes the place of the successor's scan input, and the successor's scan input
-# takes the new flop's output, with its enable from the successor's.
-proc patch_splice {flop successor} {
-  set input [find_iterm $successor SI]
-  set chain [$input getNet]
-  lappend ::patched_nets $chain
-  $input disconnect
-  [find_iterm $flop SI] connect $chain
-  [find_iterm $flop SE] connect [[find_iterm $successor SE] getNet]
-  $input connect [[find_iterm $flop QN] getNet]
-}
-
-proc patch_remove {name} {
-  set inst [$::block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$iterm getIoType] eq "OUTPUT" && [has_loads_other $net $iterm]} {
-      error "eco: $name still drives [$net getName]"
-    }
-  }
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      lappend outputs [$iterm getNet]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-      lappend ::patched_nets [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $outputs {
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-      set ::patched_nets [lsearch -all -inline -exact -not $::patched_nets $net]
-      odb::dbNet_destroy $net
-    }
-  }
-}
-
-proc has_loads_other {net driver} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver && [$iterm getIoType] eq "INPUT"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-global_route -start_incremental
-source $build_dir/patch.tcl
-global_connect
-
-# Every net that the patch made has one driver and a load.
-foreach net [$block getNets] {
-  if {![string match reserve_eco_net_* [$net getName]]} continue
-  set drivers 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { incr drivers } else { incr loads }
-  }
-  if {$drivers != 1 || $loads == 0} {
-    error "eco: net [$net getName] has $drivers drivers and $loads loads"
-  }
-}
-
-# LEGALIZATION
-# Cells of the base that kept their master and place stay locked, so that only the patch moves.
-proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
-legalize
+close $file
+set routed_cells [cell_snapshot]
 
 # REPAIR
-# Only the patch and the cells and nets that it joins may change. The rest of the base is marked
-# untouchable for the repair, and hold is repaired to zero margin, because the base's endpoints
-# with less than the flow's margin would otherwise be padded too.
+# Timing is read from the extracted wires of the routed patch. Only the patch and the cells and nets
+# that it joins may change, and the rest of the base is marked untouchable for the repair. Hold is
+# repaired to zero margin, because the base's endpoints with less than the flow's margin would
+# otherwise be padded too.
 set open_nets {}
-foreach net $patched_nets {
-  dict set open_nets $net 1
+set file [open $build_dir/patched_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set open_nets $net 1
+  }
 }
+close $file
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  if {[dict exists $base_cells [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -216,12 +75,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $open_insts] cells and [dict size $open_nets] nets open to repair"
-# Setup and slew repair can be left out to see the patch alone. Copied gates keep the size that
-# synthesis gave them for their own loads, which can be far weaker than a re-driven base net needs.
-if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-}
+
+# Repaired nets are timed on estimates until they are routed again, and those read a few ps short
+# of the extraction, so setup is repaired with a margin.
+set reserve_setup_margin 15
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $reserve_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -229,64 +89,10 @@ foreach inst $held {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-legalize
+legalize $routed_cells
 
 # REROUTE
-set touched {}
-set added {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name]} {
-    lappend added $name
-  } elseif {[dict get $before $name] ne $now} {
-    lappend changed $name
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set live {}
-foreach net [$block getNets] {
-  dict set live $net 1
-}
-foreach net $patched_nets {
-  if {[dict exists $live $net] && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $added] cells added, [llength $changed] resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set markers [count_markers $reports/eco_drc.rpt]
-if {[dict get $markers signal]} {
-  puts "eco: [dict get $markers signal] markers on signal nets, routed again"
-  global_route -start_incremental
-  foreach name [lsort -unique [dict get $markers nets]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-  set markers [count_markers $reports/eco_drc.rpt]
-}
-puts "eco: [dict get $markers signal] markers on signal nets, [dict get $markers supply] between supply shapes alone"
+set markers [route_changes $routed_cells {} $reports/eco_drc.rpt]
 
 # FILL
 filler_placement $fill_cells
@@ -301,22 +107,39 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/fin
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_pg.v
 
 # REPORT
+# Counts against the base: cells added, resized, moved and removed, and every net routed again
+# in either pass.
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} continue
+  if {![dict exists $base_cells $name]} {
+    lappend added $name
+    continue
+  }
+  set was [dict get $base_cells $name]
+  if {[lindex $was 0] ne $master} {
+    lappend resized $name
+  } elseif {$was ne [list $master {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
 set removed {}
-dict for {name place} $before {
+dict for {name place} $base_cells {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
   }
 }
-set resized 0
-set moved 0
-foreach name $changed {
-  set inst [$block findInst $name]
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } else {
-    incr moved
-  }
-}
+set file [open $build_dir/routed_nets.txt]
+set rerouted [split [string trim [read $file]] \n]
+close $file
+set rerouted [lsort -unique [concat $rerouted [dict get $markers touched]]]
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved]}]
+# The specification's limit for the ECO.
+set change_limit 300
 
 extract_routed $build_dir/final.spef
 with_output_to_variable timing {
@@ -333,18 +156,19 @@ with_output_to_variable timing {
 }
 set file [open $reports/eco_reserve.rpt w]
 puts $file "cells added [llength $added]"
-puts $file "cells resized $resized"
-puts $file "cells moved $moved"
+puts $file "cells resized [llength $resized]"
+puts $file "cells moved [llength $moved]"
 puts $file "cells removed [llength $removed]"
-puts $file "cells added or moved [expr {[llength $added] + $moved + $resized}], limit 300"
-puts $file "nets rerouted [dict size $touched]"
+puts $file "cells added, resized or moved $changed, limit $change_limit"
+puts $file "nets rerouted [llength $rerouted]"
 puts $file "markers on signal nets [dict get $markers signal]"
 puts $file "markers between supply shapes [dict get $markers supply]"
 puts $file $timing
 puts $file "added: [lsort $added]"
-puts $file "resized or moved: [lsort $changed]"
+puts $file "resized: [lsort $resized]"
+puts $file "moved: [lsort $moved]"
 puts $file "removed: [lsort $removed]"
-puts $file "rerouted: [lsort [dict keys $touched]]"
+puts $file "rerouted: $rerouted"
 close $file
 puts $timing
 report_checks -path_delay max -group_path_count $report_paths -no_line_splits > $reports/eco_reserve_setup.rpt
@@ -353,6 +177,15 @@ report_checks -path_delay min -group_path_count $report_paths -no_line_splits > 
 if {[dict get $markers signal]} {
   error "eco: [dict get $markers signal] markers on signal nets, listed in $reports/eco_drc.rpt"
 }
-if {[llength $added] + $moved + $resized > 300} {
-  error "eco: [expr {[llength $added] + $moved + $resized}] cells added or moved, over the limit of 300"
+if {$changed > $change_limit} {
+  error "eco: $changed cells added, resized or moved, over the limit of $change_limit"
+}
+if {![regexp {worst slack max (-?[0-9.]+)} $timing -> setup] || ![regexp {worst slack min (-?[0-9.]+)} $timing -> hold]} {
+  error "eco: no worst slack in the timing report"
+}
+if {$setup < 0 || $hold < 0} {
+  error "eco: setup $setup ps, hold $hold ps after extraction, listed in $reports/eco_reserve_setup.rpt and _hold.rpt"
+}
+if {[string match *VIOLATED* $timing]} {
+  error "eco: slew, capacitance or fanout violations, listed in $reports/eco_reserve.rpt"
 }

@@ -3,6 +3,8 @@ import argparse
 import collections
 import gzip
 import heapq
+import json
+import os
 import random
 import re
 import sys
@@ -138,6 +140,7 @@ class Netlist:
         self.outputs = []
         self.insts = {}                      # name -> (master, {pin: net})
         self.alias = {}
+        self.ports = []                      # (direction, name, msb, lsb) as declared
         self.read(path, cells)
         self.index()
 
@@ -182,6 +185,7 @@ class Netlist:
         while position < len(tokens):
             token = tokens[position]
             if token == "module":
+                self.top = tokens[position + 1]
                 while tokens[position] != ";":
                     position += 1
                 position += 1
@@ -198,6 +202,7 @@ class Netlist:
                     name = tokens[position]
                     position += 1
                     if token in ("input", "output"):
+                        self.ports.append((token, name, msb, lsb))
                         bits = [name] if msb is None else [f"{name}[{i}]" for i in
                                                            range(max(msb, lsb), min(msb, lsb) - 1, -1)]
                         (self.inputs if token == "input" else self.outputs).extend(bits)
@@ -311,10 +316,66 @@ class Netlist:
         return result
 
 
+# Patterns given on the command line, such as the witnesses of an earlier difference, take the
+# lowest bits, and random bits fill the rest.
+PATTERNS = []
+
+
 def source_value(key, fixed):
     if key in fixed:
         return fixed[key]
-    return random.Random(key).getrandbits(WIDTH)
+    value = random.Random(key).getrandbits(WIDTH)
+    for bit, pattern in enumerate(PATTERNS):
+        if key in pattern:
+            value = (value & ~(1 << bit)) | (pattern[key] << bit)
+    return value
+
+
+# VERILOG
+SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+
+
+def write_verilog(netlist, path):
+    bus_bits = set()
+    for direction, name, msb, lsb in netlist.ports:
+        if msb is not None:
+            bus_bits.update(f"{name}[{i}]" for i in range(min(msb, lsb), max(msb, lsb) + 1))
+
+    def word(net):
+        if net in ("1'b0", "1'b1") or SIMPLE_NAME.match(net) or net in bus_bits:
+            return net
+        return "\\" + net + " "
+
+    port_nets = set(netlist.inputs) | set(netlist.outputs)
+    wires = set()
+    for master, pins in netlist.insts.values():
+        wires.update(net for net in pins.values() if net is not None)
+    wires -= port_nets
+    wires -= {"1'b0", "1'b1"}
+    with open(path, "w") as out:
+        out.write(f"module {netlist.top}({', '.join(name for _, name, _, _ in netlist.ports)});\n")
+        for direction, name, msb, lsb in netlist.ports:
+            width = "" if msb is None else f"[{msb}:{lsb}] "
+            out.write(f"  {direction} {width}{name};\n")
+        for net in sorted(wires):
+            out.write(f"  wire {word(net)};\n")
+        for port in netlist.outputs:
+            net = netlist.port_net[port]
+            if net != port:
+                out.write(f"  assign {word(port)} = {word(net)};\n")
+        for name, (master, pins) in netlist.insts.items():
+            connections = ", ".join(f".{pin}({word(net)})" for pin, net in pins.items()
+                                    if net is not None and "[" not in pin)
+            buses = collections.defaultdict(dict)
+            for pin, net in pins.items():
+                if net is not None and "[" in pin:
+                    bus, bit = pin[:-1].split("[")
+                    buses[bus][int(bit)] = net
+            for bus, bits in buses.items():
+                items = ", ".join(word(bits[bit]) for bit in sorted(bits, reverse=True))
+                connections += (", " if connections else "") + f".{bus}({{{items}}})"
+            out.write(f"  {master} {word(name)} ({connections});\n")
+        out.write("endmodule\n")
 
 
 def simulate(netlist, order, fixed, overrides=None):
@@ -378,7 +439,9 @@ def main():
     parser.add_argument("--limit", type=int, default=300)
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--attempts", type=int, default=1)
-    parser.add_argument("--cut", choices=["earliest", "cover"], default="earliest")
+    parser.add_argument("--cut", choices=["earliest", "cover"], default="cover")
+    parser.add_argument("--patterns", help="JSON lines, each a map of sources to 0 or 1")
+    parser.add_argument("--patched", help="the patched base netlist, written as Verilog")
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
     start = time.time()
@@ -387,6 +450,12 @@ def main():
 
     global CELLS
     CELLS = read_liberty(args.liberty)
+    if args.patterns and os.path.exists(args.patterns):
+        with open(args.patterns) as stream:
+            PATTERNS.extend(json.loads(line) for line in stream if line.strip())
+        if len(PATTERNS) > WIDTH:
+            fail(f"{len(PATTERNS)} patterns in {args.patterns}, more than {WIDTH}")
+        print(f"read {len(PATTERNS)} patterns from {args.patterns}")
     base = Netlist(args.base, CELLS)
     new = Netlist(args.new, CELLS)
     print(f"read {len(base.insts)} base and {len(new.insts)} new instances in {time.time() - start:.0f} s")
@@ -420,7 +489,6 @@ def main():
     new_values = simulate(new, new_order, fixed)
 
     changed = sorted(key for key in common if base_values.get(base_sinks[key], 0) != new_values.get(new_sinks[key], 0))
-    # Clock pins are compared only for flops whose clock was already there.
     print(f"sinks whose function changed: {len(changed)}")
 
     new_sources = set()
@@ -496,7 +564,7 @@ def main():
             for copy in copies[new_values[net]]:
                 reach |= new_sinks_of(copy)
         # The base may hold the net in several copies, or as its complement, that share its sinks.
-        # The copies with the most sinks are taken until they cover every sink of the new net.
+        # Every copy whose sinks all lie among the new net's is a choice, the largest first.
         choices = []
         for polarity, match in ((1, value), (0, MASK ^ value)):
             for base_net in by_value.get(match, []):
@@ -542,12 +610,14 @@ def main():
                     gained = set()
                     if found and args.cut == "earliest":
                         exact = [(size, base_net) for size, polarity, base_net in found[0]
-                                 if polarity and base_net not in used]
+                                 if polarity and base_net not in used and base_reach_cache[base_net] - covered]
                         if exact:
                             base_net = max(exact)[1]
                             targets = [(base_net, 1)]
-                            gained = set(reach)
+                            gained = set(base_reach_cache[base_net])
                     elif found:
+                        # Each copy that adds sinks not yet covered is taken. The search goes on
+                        # below the net while some of its sinks are still uncovered.
                         for size, polarity, base_net in found[0]:
                             fresh = base_reach_cache[base_net] - covered - gained
                             if fresh and base_net not in used:
@@ -704,7 +774,9 @@ def main():
                 master, pins = new.insts[name]
                 connections = {}
                 for pin, net in pins.items():
-                    if pin != "CLK":
+                    if new.driver.get(net, ("", ""))[0] == "port":
+                        connections[pin] = base.port_net[new.driver[net][1]]
+                    else:
                         connections[pin] = redrive.get(net) or mapped.get(net)
                 insts[name] = (master, connections)
             patched = Netlist.__new__(Netlist)
@@ -713,6 +785,8 @@ def main():
             patched.outputs = base.outputs
             patched.insts = insts
             patched.alias = base.alias
+            patched.ports = base.ports
+            patched.top = base.top
             patched.index()
             values = simulate(patched, patched.order(), fixed)
             sinks = patched.sinks()
@@ -829,25 +903,38 @@ def main():
                 stack.append(driver[0])
         del patched.insts[inst]
 
+    if args.patched:
+        write_verilog(patched, args.patched)
+
     # NEW FLOPS
     # Each takes the scan twin of its master, the clock leaf of core_clk nearest to its loads, and a
     # place in the chain between two flops of that leaf.
     flops = []
     positions = {}
 
+    # A new cell goes to the median of the drivers of its inputs and the loads of its outputs. The
+    # median keeps one far pin from pulling it away from the rest.
     def cell_position(connections, skip):
         points = []
         for pin, net in connections.items():
             if net is None:
                 continue
-            for inst, _ in patched.loads.get(net, []) + [patched.driver.get(net, ("port", ""))]:
-                if inst != skip and inst in places:
+            if patched.driver.get(net, ("port", ""))[0] == skip:
+                pins = patched.loads.get(net, [])
+            else:
+                pins = [patched.driver.get(net, ("port", ""))]
+            for inst, _ in pins:
+                if inst == skip:
+                    continue
+                if inst in places:
                     points.append(places[inst])
-                elif inst != skip and inst in positions:
+                elif inst in positions:
                     points.append(positions[inst])
         if not points:
             return None
-        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        return (xs[len(xs) // 2], ys[len(ys) // 2])
 
     for name, master, connections, anchor in cells:
         positions[name] = anchor or (0.0, 0.0)
