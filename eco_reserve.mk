@@ -49,7 +49,7 @@ RESERVE_ROUNDS = 10
 
 $(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/reserve_patch.py $(PAIR_WITNESS)
 	rm -f $(RESERVE_DIR)/witness.jsonl $@
-	for round in $$(seq $(RESERVE_ROUNDS)); do \
+	@for round in $$(seq $(RESERVE_ROUNDS)); do \
 	  $(PYTHON) scripts/reserve_patch.py --base $(RESERVE_DIR)/base.v --new $(RESERVE_DIR)/synth.v \
 	    --places $(RESERVE_DIR)/base_places.txt --patch $@.part --report $(RESERVE_DIR)/patch.rpt \
 	    --patterns $(RESERVE_DIR)/witness.jsonl --patched $(RESERVE_DIR)/patched.v \
@@ -68,11 +68,11 @@ $(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/r
 # The patch is placed and routed first, and repaired on its extracted wires in a second session.
 $(RESERVE_DIR)/reserve_routed.odb: $(RESERVE_DIR)/patch.tcl flow/reserve_route.tcl flow/reserve_procs.tcl $(BACKEND)
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_route.tcl > $(RESERVE_DIR)/route.log 2>&1 \
-	  || { grep -i "error" $(RESERVE_DIR)/route.log | tail -20; exit 1; }
+	  || { grep -i "error" $(RESERVE_DIR)/route.log | tail -20; rm -f $@; exit 1; }
 
 $(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/reserve_routed.odb flow/reserve_eco.tcl flow/reserve_procs.tcl $(BACKEND)
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_eco.tcl > $(RESERVE_DIR)/eco.log 2>&1 \
-	  || { grep -i "error" $(RESERVE_DIR)/eco.log | tail -20; exit 1; }
+	  || { grep -i "error" $(RESERVE_DIR)/eco.log | tail -20; rm -f $@; exit 1; }
 	@sed -n '1,8p' $(RESERVE_DIR)/reports/eco_reserve.rpt
 
 $(RESERVE_DIR)/final.gds: $(RESERVE_DIR)/final.odb flow/merge_gds.py
