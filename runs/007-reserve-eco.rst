@@ -1,73 +1,141 @@
-Run 007: first injection reserve ECO on the routed base
-=======================================================
+Run 007: injection reserve ECO on the routed base
+=================================================
 
-This run develops the ECO stage (``make eco-reserve``) on the routed base of run
-006. The RTL is a provisional patch written beside the stage, with the reserve
-flop on the ``CONTROL`` write path, the reserve term and the fairness hold in
-turn buffers X to W. The patch set in ``eco/`` landed after these runs, and its
-first pass is listed at the end. Setup was timed at SS and hold at SS and FF on
-the extracted layout of the ECO.
+``make eco-reserve`` adds the injection reserve of the patch set in ``eco/`` to
+the routed base of run 006 (its ``8_eco.odb``). The patched RTL is synthesized
+on its own, the logic that changed is found against the base netlist and copied
+into the base database, and only the copy is placed, routed and repaired. The
+clock tree and the SRAMs are not touched. Setup was timed at SS and hold at SS
+and FF on the flow's own extraction of the final layout. No sign-off run was
+made on it.
 
-Method
+Finding the change
+------------------
+
+Synthesis keeps register names, so both netlists are simulated on 16,384 random
+patterns, with the outputs of flops, clock gates and SRAMs and the input ports
+as shared sources and ``scan_en`` at 0. Of 70,354 sinks (register inputs, clock
+gate enables, SRAM pins and output ports) 2,280 change, nearly all of them write
+data of turn buffers X to W behind the injection grant.
+
+A net of the new netlist that depends on the ``INJ_RESERVE`` flop and, with the
+flop held off, has the value of a base net can re-drive that base net, if every
+sink that the base net reaches is one that the new net reaches too. Every base
+copy of the net (buffered or inverted) that adds sinks not yet covered is
+re-driven, and the search goes on below a net whose sinks are not all covered.
+The new logic of a re-driven net is copied down to base nets of equal value,
+which serve as cut points. Sinks that still differ in a simulation of the
+patched base get their new logic straight. Nets that are almost constant over
+the patterns (fewer than 48 ones or zeros) are never cut points.
+
+Random patterns missed two changes behind the AXI address decode: the
+``CONTROL`` write path that now also takes ``INJ_RESERVE``, and the host queue
+state behind the injection grant. Each patch is therefore checked against the
+new netlist register by register before layout, and a difference comes back as
+patterns for the next round::
+
+    patch round 1: cells added 175 (174 gates, 1 flops), check exit 1
+    witness: u_cfg.u_regs.control_write$_DFF_P_:data differs, [0, 1]
+    patch round 2: cells added 177 (176 gates, 1 flops), check exit 1
+    witness: u_host.u_queue.first_valid$_DFFE_PP_:data differs, [0, 1]
+    patch round 3: cells added 186 (185 gates, 1 flops), check exit 0
+
+The ECO netlist of round 1 had been taken to layout. The whole equivalence job
+ran out of its 900 s budget on it (INCONCLUSIVE, not a pass), and a random
+simulation of that netlist against the new one had found no difference.
+
+Two other searches were tried on the same inputs. Stopping at the first
+candidate on each path re-drove a net that fed only 24 of the 547 sinks of the
+grant of turn buffer Y and rewired the rest of its write data bit by bit (384
+cells). Going on below partly covered nets with one copy per net gave 247
+cells, but 112 of them re-drove single data bits beside turn buffer Z, where
+global routing overflowed by 741 and the router still had 200 to 400 markers
+after five passes. Both stay available (``--cut earliest``).
+
+================================== =========
+patch, round 3                     figure
+================================== =========
+changed sinks                      2,280
+re-driven base nets                23
+sinks rewired                      28
+gates copied                       185
+new flop                           1
+base cells removed                 123
+================================== =========
+
+The new flop ``u_cfg.u_regs.reserve`` is an ``SDFHx1`` on the core_clk leaf
+``clknet_leaf_196_core_clk_tree32133``, which also clocks its neighbours in the
+chain, ``u_cfg.u_regs.control_write`` before it and
+``u_cfg.u_regs.answer_data[22]`` after it.
+
+Layout
 ------
 
-We synthesize the patched RTL with the project's script and simulate both
-netlists on 16,384 random patterns, with the outputs of flops, clock gates and
-SRAMs and the input ports as shared sources by name and ``scan_en`` at 0. A sink
-(a register input, a clock gate enable, an SRAM pin or an output port) whose
-value differs has changed. Nets whose value is almost constant (fewer than 48
-ones or zeros) are never used as cut points.
+The patch is placed with every other cell locked, routed and extracted in one
+session (``flow/reserve_route.tcl``), and repaired on those wires in a second
+one (``flow/reserve_eco.tcl``), with every cell and net outside the patch and
+its neighbours marked untouchable. Copied gates keep the sizes that synthesis
+chose for their own loads, and before repair one of them drove a re-driven net
+of turn buffer Z with a slew of about 1 ns::
 
-The new flop feeds the grant of four turn buffers, and the grant selects every
-entry's write data, so 2,301 sinks change. Copying their cones would cost
-thousands of cells, so the search first looks for re-driven nets: a net of the
-new netlist that depends on the new flop, whose value with the flop held at its
-off value equals a base net that reaches only sinks the new net reaches too.
-That base net takes the new logic and its loads stay as they are. Sinks that
-still differ in a simulation of the patched base get their new logic straight,
-cut at base nets of equal value. Base cells that then drive nothing are removed.
+    worst slack max -993.63      (routed patch before repair, SS setup)
+    worst slack min 12.53
 
-Results
+Hold is repaired to zero margin. With the flow's 8 ps margin a first attempt
+padded 308 base endpoints that the change never reached (320 buffers). Setup is
+repaired with 15 ps of margin, since one path read -0.10 ps after routing when
+the repair aimed at zero.
+
+=============================== ============== ===============
+figure                          base (run 006) after the ECO
+=============================== ============== ===============
+setup WNS, SS (ps)              +43.6          +18.4
+setup TNS, SS (ps)              0              0
+hold WNS, SS (ps)                              +35.9
+hold WNS, FF (ps)               +8.1           +12.5
+slew, capacitance, fanout       none           none
+router markers on signal nets   0              0
+cells added                                    197
+cells resized                                  1
+cells moved                                    0
+cells added, resized or moved                  198 (limit 300)
+cells removed                                  123
+nets routed again                              451
+scan flops                      31,639         31,640
+=============================== ============== ===============
+
+The base's figures are those of its own routed stage in run 006. Repair added
+11 cells (slew buffers, one of them on the new flop's output) and resized one
+base driver of a cut point. The per-net lists are in
+``build/rtr_core_eco/reports/eco_reserve.rpt``.
+
+Checks
+------
+
+======================================= ======================================
+check                                   result
+======================================= ======================================
+patched base against the new netlist,   EQUIVALENT in round 3
+register by register
+``make eco-reserve-equiv`` (the ECO     EQUIVALENT in 35 s
+netlist against the patched RTL, both
+resets, ``scan_en`` at 0)
+``make eco-reserve-scan``               PASS, 16 chains hold all 31,640 scan
+                                        flops
+======================================= ======================================
+
+``make eco-reserve`` took 5 minutes 49 seconds from a clean ECO folder, on
+four router threads: synthesis 26 s, the three patch rounds 2 minutes 37
+seconds (each about 45 s of search and 10 s of check), the patch and route
+session about 55 s, the repair session about 60 s and the GDS merge about 50 s.
+Equivalence took 35 s and the scan shift 4.5 minutes. A second run gave the
+same netlist and report.
+
+Not run
 -------
 
-========================================= ================ ===============
-figure                                    without repair   with repair
-========================================= ================ ===============
-re-driven base nets                       17               17
-sinks rewired                             407              407
-cells added by the patch                  271              271
-cells added by repair                     0                89
-cells resized by repair                   0                47
-cells added or moved                      271              407
-cells removed                             207              207
-nets routed again                         810              965
-router markers on signal nets             0                0
-setup WNS, SS (ps)                        -1,217           +11.8
-hold WNS, SS / FF (ps)                    +35.9 / +12.5    +35.9 / +12.5
-max slew violations                       yes (940 ps)     none
-wall time of the layout step              about 75 s       76 s
-========================================= ================ ===============
-
-The base had +52.7 ps of setup and +7.4 ps of hold in run 006. Without repair,
-copied gates kept the sizes that synthesis chose for their own loads, and one of
-them now drives the write data of turn buffer W with a slew of 940 ps. Repair
-is therefore on by default, restricted to the patch and the cells and nets that
-it joins, with hold repaired to zero margin. With the flow's 8 ps hold margin
-the first attempt padded 308 base endpoints that the change never touched (320
-buffers), so that margin is not used here.
-
-Open items
-----------
-
-* The change is over the limit of 300 cells added or moved: 407 with repair.
-  The re-driven nets cover the grant of turn buffer X and the injection terms,
-  but synthesis built the grant of turn buffer Y differently in the two
-  netlists, and its 352 write data sinks are rewired one by one. A search that
-  covers a net's sinks with several base copies of it was tried and gave more
-  cells (580 to 1,048), and is kept behind ``--cut cover``.
-* With the patch set of ``eco/``, the search adds 384 cells before repair
-  (2,279 changed sinks, 924 rewired), also over the limit.
-* Equivalence checking of the ECO netlist against the provisional RTL was
-  started and had not finished when this record was written. No scan shift
-  simulation has been run on the ECO netlist yet.
-* The sign-off run of revision 2 has not been run.
+* The whole sign-off run of revision 2, and with it the timing audit, DRC, LVS
+  and IR drop of the ECO layout.
+* The bench on the ECO netlist.
+* The base was the routed database of run 006 in a copy; ``make eco-reserve``
+  reads ``build/rtr_core`` unless ``ECO_BASE`` names another folder.

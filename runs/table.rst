@@ -5,7 +5,8 @@ One row a run of the layout flow. Slacks are in ps at the slow corner unless
 the record says otherwise, and areas are the placer's design area, SRAMs
 included. From the
 clock tree on, setup and hold are sign-off's worst over both modes and all
-corners, and the DRC column counts the router's markers.
+corners, and the DRC column counts the router's markers. Run 007 had no
+sign-off run, and its slacks are the flow's own on the extracted layout.
 
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
 run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow   DRC      area um2   record
@@ -16,4 +17,5 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 004   2026-12-20 c4b444a  GDS          met          0         -2.7      0          75,888   n/a        ``004-whole-signoff``
 005   2026-12-20 087383d  GDS          +39.7        0         +0.8      0          n/a      32,268     ``005-hold-margin-sram-lead``
 006   2026-12-20 e6b822e  GDS          +52.7        0         +7.4      0          0        35,037     ``006-frozen-rtl-release``
+007   2026-12-20 ecdf519  ECO GDS      +18.4        0         +12.5     n/a        0        n/a        ``007-reserve-eco``
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
