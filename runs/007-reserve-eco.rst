@@ -28,9 +28,9 @@ which serve as cut points. Sinks that still differ in a simulation of the
 patched base get their new logic straight. Nets that are almost constant over
 the patterns (fewer than 48 ones or zeros) are never cut points.
 
-Random patterns missed two changes behind the AXI address decode: the
-``CONTROL`` write path that now also takes ``INJ_RESERVE``, and the host queue
-state behind the injection grant. Each patch is therefore checked against the
+Random patterns missed two changes: the ``CONTROL`` write path, which now also
+takes ``INJ_RESERVE`` behind the AXI address decode, and the valid flags of the
+host queue's lane behind the injection grant. Each patch is therefore checked against the
 new netlist register by register before layout, and a difference comes back as
 patterns for the next round::
 
@@ -50,7 +50,7 @@ grant of turn buffer Y and rewired the rest of its write data bit by bit (384
 cells). Going on below partly covered nets with one copy per net gave 247
 cells, but 112 of them re-drove single data bits beside turn buffer Z, where
 global routing overflowed by 741 and the router still had 200 to 400 markers
-after five passes. Both stay available (``--cut earliest``).
+after five passes. The second search stays available as ``--cut earliest``.
 
 ================================== =========
 patch, round 3                     figure
