@@ -140,6 +140,9 @@ ci-bench:
 include backend.mk
 include eco/eco.mk
 
+# INJECTION RESERVE ECO
+include eco_reserve.mk
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks on the same layout.
 .PHONY: signoff
