@@ -144,7 +144,18 @@ include eco/eco.mk
 include eco_reserve.mk
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks on the same layout.
-.PHONY: signoff
-signoff: signoff-run
+# Both revisions from the sources: the base's whole sign-off run and the project's own checks on
+# its final layout, then the ECO on that layout, its sign-off run and the same checks on it. With
+# make -j 2 the ECO's run goes beside the base's once its layout is built.
+.PHONY: signoff signoff-base signoff-eco signoff-eco-run
+signoff: signoff-base signoff-eco
+
+signoff-base: signoff-run
 	$(MAKE) -k scan-shift NETLIST=$(BUILD_DIR)/final.v xstate vt-share DEF=$(BUILD_DIR)/final.def skew
+
+signoff-eco: signoff-eco-run
+	$(MAKE) -k eco-reserve-equiv eco-reserve-scan xstate XSTATE_RTL="$(RESERVE_RTL)" XSTATE_DIR=$(CHECKS_DIR)/xstate_eco \
+	  vt-share DEF=$(RESERVE_DIR)/final.def skew SKEW_DEF=$(RESERVE_DIR)/final.def
+
+signoff-eco-run: eco-reserve eco-src
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --record --out $(RESERVE_DIR)/signoff
