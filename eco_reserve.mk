@@ -92,3 +92,9 @@ eco-reserve-equiv: $(RESERVE_DIR)/final.odb
 
 eco-reserve-scan: $(RESERVE_DIR)/final.odb
 	$(MAKE) scan-shift NETLIST=$(RESERVE_DIR)/final.v SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco
+
+# HAND-OFF VIEWS
+# The base's view rules, on the ECO's final layout.
+.PHONY: eco-views
+eco-views: $(RESERVE_DIR)/final.gds
+	$(MAKE) views BUILD_DIR=$(RESERVE_DIR) -o $(RESERVE_DIR)/final.odb -o $(RESERVE_DIR)/final.gds
