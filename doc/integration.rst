@@ -178,7 +178,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the base into ``build/rtr_core/views`` from a
-clean checkout, and the ECO revision's go into ``build/rtr_core_eco/views``.
+clean checkout, and ``make eco-views`` those of the ECO revision into
+``build/rtr_core_eco/views``.
 
 =================== ==================================================
 view                contents
