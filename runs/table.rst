@@ -18,5 +18,6 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 005   2026-12-20 087383d  GDS          +39.7        0         +0.8      0          n/a      32,268     ``005-hold-margin-sram-lead``
 006   2026-12-20 e6b822e  GDS          +52.7        0         +7.4      0          0        35,037     ``006-frozen-rtl-release``
 007   2026-12-20 170fa0f  GDS (flow)   +68.3        0         +12.5     0          0        34,290     ``007-leaf-ordered-chains``
+008   2026-12-20 eb6ac7f  GDS          +73.6        0         +12.2     0          0        34,290     ``008-closing-signoff``
 009   2026-12-20 ecdf519  ECO GDS      +18.4        0         +12.5     n/a        0        n/a        ``009-reserve-eco``
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
