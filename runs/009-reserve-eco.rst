@@ -1,5 +1,5 @@
 009 Injection reserve ECO on the routed base
-===========================================
+============================================
 
 ``make eco-reserve`` adds the injection reserve of the patch set in ``eco/`` to
 the routed base of run 007 (its ``8_eco.odb``), which the closing run 008
@@ -132,11 +132,43 @@ session about 55 s, the repair session about 60 s and the GDS merge about 50 s.
 Equivalence took 35 s and the scan shift 4.5 minutes. A second run gave the
 same netlist and report.
 
+Rebuilt on the closing base
+---------------------------
+
+``make eco-reserve`` ran again at ``398141e`` on the base of run 008, in 5
+minutes 57 seconds, and gave the same counts (197 cells added, 1 resized, 0
+moved, 123 removed, 451 nets rerouted, no router marker), setup +18.4 ps at SS
+and hold +12.5 ps at FF. ``make eco-reserve-equiv`` ended EQUIVALENT and ``make
+eco-reserve-scan`` passed (16 chains, 31,640 flops). The views of revision 2
+were built by ``make eco-views``.
+
+Sign-off of revision 2
+----------------------
+
+The sign-off configuration of revision 2 was run without the timing audit
+(``sdc``, ``exceptions``, ``constrained`` and ``clocks``), which takes about
+two hours a mode on this block. A first run with three jobs was stopped by the
+machine's memory limit after ``rtl``, and the rest ran again with eight jobs
+once the base's run had ended.
+
+::
+
+    PASS  lock, size, design, structure, crossings, frozen (6 of 6), equiv, rtl
+    PASS  bench (16 of 16), coverage, grid, lvs, gatesim (24 of 24), macros,
+          mutants, drc, parasitics, placement, slack (36 of 36), corners
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst reserve_eco_cell_74/C 0.3353 ns (at most 0.32)
+          fail slew/shift/SS: the same pin
+
+Sign-off timing on the ECO layout: setup +34.3 ps at SS (``func``), hold
++12.2 ps at FF and +35.6 ps at SS. The slew miss lies on a copied gate whose
+load the stage's own repair, on the flow's extraction, read under the limit.
+Its driver has to be sized up in the stage.
+
 Not run
 -------
 
-* The whole sign-off run of revision 2, and with it the timing audit, DRC, LVS
-  and IR drop of the ECO layout.
-* The bench on the ECO netlist.
+* The timing audit of revision 2, and its ``power``, ``ir``, ``routing`` and
+  ``goals`` checks, which were stopped to end the session between runs.
 * The base was a copy of the routed database of run 007; ``make eco-reserve``
   reads ``build/rtr_core`` unless ``ECO_BASE`` names another folder.
