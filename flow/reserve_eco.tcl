@@ -79,8 +79,12 @@ puts "eco: [dict size $open_insts] cells and [dict size $open_nets] nets open to
 # Repaired nets are timed on estimates until they are routed again, and those read a few ps short
 # of the extraction, so setup is repaired with a margin.
 set reserve_setup_margin 15
+# Sign-off's extraction read one new pin's slew 5% above the flow's (335 ps against the 320 ps
+# limit, on a NOR5 that drives one input), so the patch's slews and loads are repaired to a fifth
+# below the limits.
+set reserve_slew_margin 20
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $reserve_slew_margin -cap_margin $reserve_slew_margin
 repair_timing -setup -setup_margin $reserve_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
 foreach inst $held {
@@ -95,7 +99,10 @@ legalize $routed_cells
 set markers [route_changes $routed_cells {} $reports/eco_drc.rpt]
 
 # FILL
-filler_placement $fill_cells
+# The base's fill stays where the patch left its room, and new fill, named apart, closes the gaps,
+# so that the layout changes only around the patch.
+restore_fill $base_dir/final.def
+filler_placement -prefix ECO_FILLER_ $fill_cells
 check_placement
 global_connect
 check_supplies

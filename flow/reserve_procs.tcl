@@ -198,3 +198,67 @@ proc route_changes {snapshot extra report} {
   dict set markers touched [dict keys $touched]
   return $markers
 }
+
+# FILL
+# The base's fill cells stand again under their own names wherever the patch left every site that
+# they covered free, read from the base's final DEF. Returns the number restored; new fill then
+# closes the gaps that remain.
+proc restore_fill {def} {
+  set db [ord::get_db]
+  set first [lindex [$::block getRows] 0]
+  set origin_x [[$first getBBox] xMin]
+  set origin_y [[$first getBBox] yMin]
+  set width [[$first getSite] getWidth]
+  set height [[$first getSite] getHeight]
+  foreach row [$::block getRows] {
+    if {([[$row getBBox] xMin] - $origin_x) % $width || ([[$row getBBox] yMin] - $origin_y) % $height} {
+      error "eco: row [$row getName] is off the first row's grid"
+    }
+  }
+  # Sites that a cell covers, by row and site index. The SRAMs never move and the base has no fill
+  # under them, so they are left out.
+  set occupied [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::fill_cells || [$master getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    for {set r [expr {([$box yMin] - $origin_y) / $height}]} {$r * $height + $origin_y < [$box yMax]} {incr r} {
+      for {set s [expr {([$box xMin] - $origin_x) / $width}]} {$s * $width + $origin_x < [$box xMax]} {incr s} {
+        dict set occupied $r,$s 1
+      }
+    }
+  }
+  set orients {N R0 S R180 FN MY FS MX}
+  set restored 0
+  set skipped 0
+  set file [open $def]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*- (\S+) (FILLER\S*) \+ SOURCE DIST \+ PLACED \( (\d+) (\d+) \) (\S+) ;} $line -> name master_name x y orient]} {
+      continue
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || ($y - $origin_y) % $height || ($x - $origin_x) % $width} {
+      error "eco: fill cell $name of the base ($master_name at $x $y) has no master or is off the rows"
+    }
+    set r [expr {($y - $origin_y) / $height}]
+    set free 1
+    for {set s [expr {($x - $origin_x) / $width}]} {$s * $width + $origin_x < $x + [$master getWidth]} {incr s} {
+      if {[dict exists $occupied $r,$s]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free || [$::block findInst $name] ne "NULL"} {
+      incr skipped
+      continue
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient [dict get $orients $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  close $file
+  puts "eco: $restored fill cells of the base restored, $skipped left out where the patch needs their room"
+  return $restored
+}
