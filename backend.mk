@@ -69,13 +69,15 @@ $(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb $(BUILD_DIR)
 # CHECKS
 # Clock offsets at the port registers and SRAMs, in OpenROAD, at each corner.
 SKEW_DEF ?= $(BUILD_DIR)/final.def
+# The logs go beside the layout that was measured.
+SKEW_LOGS ?= $(dir $(SKEW_DEF))
 
 skew:
 	@status=0; for corner in ss ff; do \
 	  SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_DEF) $(OPENROAD) -exit -no_init scripts/clock_skew.tcl \
-	    > $(BUILD_DIR)/skew_$$corner.log 2>&1; result=$$?; \
-	  grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|icense" $(BUILD_DIR)/skew_$$corner.log; \
-	  grep -q "^clock skew at $$corner: all checks passed" $(BUILD_DIR)/skew_$$corner.log || result=1; \
+	    > $(SKEW_LOGS)skew_$$corner.log 2>&1; result=$$?; \
+	  grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|icense" $(SKEW_LOGS)skew_$$corner.log; \
+	  grep -q "^clock skew at $$corner: all checks passed" $(SKEW_LOGS)skew_$$corner.log || result=1; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
@@ -91,7 +93,7 @@ eco-room:
 	  | grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|icense"; exit $${PIPESTATUS[0]}
 
 # The whole sign-off run. Its timing audit takes about three hours a mode on the routed block, and
-# the run needs up to 36 GB. It writes its figures to runs/signoff.csv.
+# the run needs up to 36 GB at eight jobs. It writes its figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 
 signoff-run: $(BUILD_DIR)/final.gds
