@@ -70,7 +70,7 @@ $(RESERVE_DIR)/reserve_routed.odb: $(RESERVE_DIR)/patch.tcl flow/reserve_route.t
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_route.tcl > $(RESERVE_DIR)/route.log 2>&1 \
 	  || { grep -i "error" $(RESERVE_DIR)/route.log | tail -20; rm -f $@; exit 1; }
 
-$(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/reserve_routed.odb $(ECO_BASE)/final.def flow/reserve_eco.tcl flow/reserve_procs.tcl $(BACKEND)
+$(RESERVE_DIR)/final.odb: $(RESERVE_DIR)/reserve_routed.odb $(ECO_BASE)/final.odb flow/reserve_eco.tcl flow/reserve_procs.tcl $(BACKEND)
 	ECO_BASE=$(ECO_BASE) ECO_DIR=$(RESERVE_DIR) $(PNR) flow/reserve_eco.tcl > $(RESERVE_DIR)/eco.log 2>&1 \
 	  || { grep -i "error" $(RESERVE_DIR)/eco.log | tail -20; rm -f $@; exit 1; }
 	@sed -n '1,8p' $(RESERVE_DIR)/reports/eco_reserve.rpt
