@@ -16,3 +16,21 @@ rtr_core,setup_slack_ns,0.07363
 rtr_core,synth_cells,83570
 rtr_core,timed_endpoints,134728
 rtr_core,wire_length_um,1.62077e+06
+rtr_core-eco,bench_latency_margin_cycles,2
+rtr_core-eco,bench_min_flits_per_kcycle,1000
+rtr_core-eco,bench_shared_lanes_flits_per_kcycle,1000
+rtr_core-eco,bench_starved_lane_flits_per_kcycle,1000
+rtr_core-eco,cell_area_um2,18492.8
+rtr_core-eco,core_area_um2,62484.4
+rtr_core-eco,die_area_um2,68596.5
+rtr_core-eco,eco_cells_added_or_moved,206
+rtr_core-eco,excepted_endpoints,8
+rtr_core-eco,exceptions,7
+rtr_core-eco,hold_slack_ns,0.01221
+rtr_core-eco,max_delays_ns,3
+rtr_core-eco,period_ns,1
+rtr_core-eco,power_mw,90.0682
+rtr_core-eco,setup_slack_ns,0.030804
+rtr_core-eco,synth_cells,83046
+rtr_core-eco,timed_endpoints,134732
+rtr_core-eco,wire_length_um,1.62326e+06

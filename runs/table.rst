@@ -20,4 +20,6 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 007   2026-12-20 170fa0f  GDS (flow)   +68.3        0         +12.5     0          0        34,290     ``007-leaf-ordered-chains``
 008   2026-12-20 eb6ac7f  GDS          +73.6        0         +12.2     0          0        34,290     ``008-closing-signoff``
 009   2026-12-20 ecdf519  ECO GDS      +18.4        0         +12.5     n/a        0        n/a        ``009-reserve-eco``
+010   2026-12-21 588f302  GDS, both    +73.6 /      0         +12.2     0          0        34,290     ``010-release``
+                           revisions    +30.8
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
