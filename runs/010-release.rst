@@ -113,6 +113,15 @@ Own checks
     rev. 2  scan shift PASS: 16 chains hold all 31640 scan flops (the new flop
             included)
 
+Views
+-----
+
+``make views`` and ``make eco-views`` then wrote the hand-off views of both
+release layouts in the same clone (GDS, LEF, Liberty and SPEF at SS, TT and
+FF, each corner in a session of its own, netlist, SDC, pin order and runs
+record), in about a minute each. The two revisions' pin order files (2,567
+pins) and LEF abstracts are identical.
+
 Not checked
 -----------
 
