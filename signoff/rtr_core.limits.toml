@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells planned; the ceiling is twice that
+# twice the first estimate of 50,000; the frozen RTL synthesizes to about 84,000
 cells = 100000
 
 # cfg_clk is core_clk divided by two outside the block, in a fixed phase
