@@ -11,6 +11,13 @@ read_db [stage_input final.odb]
 set views $build_dir/views
 file mkdir $views/model
 
+# PARASITICS
+# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction. The
+# timer sees the wires only once the SPEF is read back, so it is read before the model is timed.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
 # CONSTRAINTS
 # The views are timed from copies of the functional SDC without set_driving_cell, which would
 # count the clock port's driver into every arc of the model.
@@ -27,11 +34,6 @@ foreach name {rtr_core_func rtr_core_common} {
 set ::clock_tree_built 1
 read_sdc $views/model/rtr_core_func.sdc
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
