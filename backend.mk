@@ -6,7 +6,7 @@ BACKEND = flow/backend.tcl flow/scan.tcl $(FLOW)
 PNR_HOOKS ?= tools/hooks
 CLOCK_TREE_HOOK ?= $(PNR_HOOKS)/clock_tree.tcl
 
-.PHONY: cts route eco finish gds views skew hold-cells eco-room signoff-run
+.PHONY: cts route eco finish gds views views-sdc skew hold-cells eco-room signoff-run
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/7_routed.odb
@@ -56,15 +56,38 @@ $(BUILD_DIR)/final.gds: $(call hashed,$(BUILD_DIR)/final.odb flow/merge_gds.py)
 
 # HAND-OFF VIEWS
 # A Liberty view and a SPEF for each corner, each in a session of its own, and the LEF abstract,
-# netlist and pin order with the first. The GDS, the SDC of each mode and the runs record join them.
+# netlist, pin order and SDC of each mode with the first. The GDS and the runs record join them.
+# The SDC is written with its mean clock arrivals resolved, so that it needs no sign-off helper,
+# and is then checked.
 VIEW_CORNERS = ss tt ff
 
-$(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl $(BACKEND))
+$(BUILD_DIR)/views/$(TOP).lef: $(call hashed,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl \
+  scripts/check_views_sdc.tcl $(BACKEND))
+	rm -rf $(BUILD_DIR)/views/sdc $(BUILD_DIR)/views/model
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(PNR) flow/views.tcl > $(BUILD_DIR)/views_$(corner).log 2>&1 \
-	  || { grep -i error $(BUILD_DIR)/views_$(corner).log | tail -20; exit 1; };)
+	  || { grep -i error $(BUILD_DIR)/views_$(corner).log | tail -20; rm -f $@; exit 1; };)
+	@$(call check_views_sdc,$(BUILD_DIR)) || { rm -f $@; exit 1; }
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(TOP).gds
-	mkdir -p $(BUILD_DIR)/views/sdc && cp constraints/*.sdc $(BUILD_DIR)/views/sdc/
 	mkdir -p $(BUILD_DIR)/views/runs && cp runs/*.rst runs/signoff.csv $(BUILD_DIR)/views/runs/
+
+# Each mode's SDC of the views is read alone, beside the views' netlist and SS parasitics, with no
+# sign-off helper. Any warning or error while reading fails it, and so does a worst setup or hold
+# slack apart from the one that the SS session measured with the project's SDC.
+VIEW_MODES = model func shift scan
+VIEW_CHECK_DIR ?= $(BUILD_DIR)
+
+define check_views_sdc
+status=0; for mode in $(VIEW_MODES); do \
+  log=$(1)/views_sdc_$$mode.log; \
+  VIEWS_DIR=$(1)/views VIEWS_MODE=$$mode VIEWS_LOG=$(1)/views_sdc_$$mode.read VIEWS_SLACK=$(1)/views_slack.csv \
+    $(PNR) scripts/check_views_sdc.tcl > $$log 2>&1 || status=1; \
+  grep -q "^views sdc $$mode: PASS" $$log || status=1; \
+  grep -q "^views sdc" $$log && sed -n '/^views sdc/,$$p' $$log || { echo "views sdc $$mode: FAIL, see $$log"; tail -3 $$log; }; \
+done; [ $$status -eq 0 ]
+endef
+
+views-sdc:
+	@$(call check_views_sdc,$(VIEW_CHECK_DIR))
 
 # CHECKS
 # Clock offsets at the port registers and SRAMs, in OpenROAD, at each corner.
