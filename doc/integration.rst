@@ -189,7 +189,8 @@ LEF                 abstract with outline, pins and blockages
 Liberty             timing model at SS, TT and FF, one corner a file
 netlist             Verilog netlist of the routed block
 SPEF                parasitics of the routed block, one file a corner
-SDC                 constraints of the ``func`` and ``shift`` modes
+SDC                 constraints of the ``func`` and ``shift`` modes, of
+                    the scan ports and of the Liberty views
 pin order           edge, layer, order and position of every signal pin
 runs record         run table, run records and the sign-off figures
 =================== ==================================================
@@ -205,9 +206,59 @@ The views leave out or estimate the following:
   corners are the same extraction.
 * The SRAMs ship with a LEF and no layout, so the GDS holds them as empty
   cells.
-* The SDC files use the sign-off command's helper for the mean clock arrival
-  (``at_mean_arrival``), which a chip flow must provide or replace with the
-  block's measured insertion delay.
+
+The views' SDC
+~~~~~~~~~~~~~~
+
+The project's constraints take their port delays from the sign-off command's
+``at_mean_arrival``, which a chip flow does not have. Once the clock tree is
+built, that helper propagates every clock and returns ``-clock CLOCK
+-reference_pin PIN``, where ``PIN`` is the clock pin of the register whose
+arrival lies nearest the clock's mean arrival. The SS session of ``make
+views`` reads the routed database with its extracted SPEF, reads each mode as
+sign-off does, and writes each SDC file with that clock, that pin and a
+``set_propagated_clock`` in place of the helper. The files then source only
+each other, and each one notes the mean arrival and the reference pin's
+arrival at SS. The files in ``model/`` leave out ``set_driving_cell``, as the
+Liberty views are timed without it. The scan port file is read after the
+functional one, with the case analysis on ``scan_en`` and ``scan_in`` removed.
+
+``make views`` then reads each mode's files in a timing session of their own,
+with the views' netlist and SS SPEF, the kit's LEF and Liberty and no sign-off
+helper. A mode fails when a file sources anything outside the views, a query
+matches nothing or reading gives any warning or error. It also fails when one
+of four figures differs by more than 0.002 ps from the one that the SS session
+measured with the project's constraints. These are the worst setup and hold
+slack over all paths and over the port paths. A failure stops ``make views``
+and removes the LEF, so the next run writes the views again. ``make views-sdc
+VIEW_CHECK_DIR=DIR`` checks the views in ``DIR/views``.
+
+On the release 1.0 layouts every mode passed, with the figures below equal in
+both sessions. They are in ps at SS on the views' own extraction, which reads
+revision 2 about 14 ps worse in setup than sign-off's (30.8 ps).
+
+========== ================= =============== ================= ===============
+mode       base setup        base hold       rev. 2 setup      rev. 2 hold
+           (all / ports)     (all / ports)   (all / ports)     (all / ports)
+========== ================= =============== ================= ===============
+``func``   68.271 / 72.075   35.909 / 41.899 16.808 / 73.351   35.910 / 43.258
+``shift``  910.802 / 910.802 35.909 / 41.899 910.802 / 910.802 35.910 / 43.258
+scan ports 68.271 / 72.075   35.909 / 41.899 16.808 / 73.351   35.910 / 43.258
+model      63.090 / 88.335   10.602 / 10.602 16.808 / 91.888   14.274 / 14.274
+========== ================= =============== ================= ===============
+
+The following is not covered:
+
+* The reference pin is chosen at SS, where sign-off chooses one at each
+  corner. On both release 1.0 layouts the ``core_clk`` register chosen at SS
+  lies within 0.7 ps of the mean at TT and FF. ``cfg_clk`` has no register
+  near its mean, and the helper takes the same register at every corner, 12.5
+  ps after the mean at SS.
+* Sign-off extracts the layout afresh, and on release 1.0 it chose other
+  ``core_clk`` registers than the views session. The check compares with the
+  views session, not with sign-off, and only at SS.
+* The reference pins are named inside the block. A chip flow that times the
+  block flat must prefix them with the block's instance path.
 
 The figures of each revision and its sign-off status are in the README and in
 ``runs/``.
