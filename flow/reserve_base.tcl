@@ -6,8 +6,18 @@ set base_dir $::env(ECO_BASE)
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
-read_db $base_dir/8_eco.odb
+# A start from a filled layout loses its fill here, and the fill comes back after the patch.
+if {[info exists ::env(ECO_START)]} {
+  read_db $::env(ECO_START)
+} else {
+  read_db $base_dir/8_eco.odb
+}
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # NETLIST
 # Taps have no function. The cut-point search reads this netlist beside the new synthesis.

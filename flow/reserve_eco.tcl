@@ -101,8 +101,13 @@ set markers [route_changes $routed_cells {} $reports/eco_drc.rpt]
 # FILL
 # The base's fill stays where the patch left its room, and new fill, named apart, closes the gaps,
 # so that the layout changes only around the patch.
-restore_fill $base_dir/final.def
-filler_placement -prefix ECO_FILLER_ $fill_cells
+if {[info exists ::env(ECO_FILL_DEF)]} {
+  restore_fill $::env(ECO_FILL_DEF)
+} else {
+  restore_fill $base_dir/final.def
+}
+set fill_prefix [expr {[info exists ::env(ECO_FILL_PREFIX)] ? $::env(ECO_FILL_PREFIX) : "ECO_FILLER_"}]
+filler_placement -prefix $fill_prefix $fill_cells
 check_placement
 global_connect
 check_supplies
@@ -116,6 +121,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_pg.v
 # REPORT
 # Counts against the base: cells added, resized, moved and removed, and every net routed again
 # in either pass.
+set report_name [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "eco_reserve"}]
 set added {}
 set resized {}
 set moved {}
@@ -161,7 +167,7 @@ with_output_to_variable timing {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-set file [open $reports/eco_reserve.rpt w]
+set file [open $reports/$report_name.rpt w]
 puts $file "cells added [llength $added]"
 puts $file "cells resized [llength $resized]"
 puts $file "cells moved [llength $moved]"
@@ -178,8 +184,8 @@ puts $file "removed: [lsort $removed]"
 puts $file "rerouted: $rerouted"
 close $file
 puts $timing
-report_checks -path_delay max -group_path_count $report_paths -no_line_splits > $reports/eco_reserve_setup.rpt
-report_checks -path_delay min -group_path_count $report_paths -no_line_splits > $reports/eco_reserve_hold.rpt
+report_checks -path_delay max -group_path_count $report_paths -no_line_splits > $reports/${report_name}_setup.rpt
+report_checks -path_delay min -group_path_count $report_paths -no_line_splits > $reports/${report_name}_hold.rpt
 
 if {[dict get $markers signal]} {
   error "eco: [dict get $markers signal] markers on signal nets, listed in $reports/eco_drc.rpt"
@@ -191,8 +197,8 @@ if {![regexp {worst slack max (-?[0-9.]+)} $timing -> setup] || ![regexp {worst 
   error "eco: no worst slack in the timing report"
 }
 if {$setup < 0 || $hold < 0} {
-  error "eco: setup $setup ps, hold $hold ps after extraction, listed in $reports/eco_reserve_setup.rpt and _hold.rpt"
+  error "eco: setup $setup ps, hold $hold ps after extraction, listed in $reports/${report_name}_setup.rpt and _hold.rpt"
 }
 if {[string match *VIOLATED* $timing]} {
-  error "eco: slew, capacitance or fanout violations, listed in $reports/eco_reserve.rpt"
+  error "eco: slew, capacitance or fanout violations, listed in $reports/$report_name.rpt"
 }

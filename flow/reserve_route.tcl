@@ -10,13 +10,27 @@ set reports $build_dir/reports
 file mkdir $reports
 
 read_corner_libraries
-read_db $base_dir/8_eco.odb
-read_guides $base_dir/6_global.guide
+# A start from a filled layout loses its fill here, and the fill comes back after the patch.
+if {[info exists ::env(ECO_START)]} {
+  read_db $::env(ECO_START)
+} else {
+  read_db $base_dir/8_eco.odb
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
+if {[info exists ::env(ECO_GUIDE)]} {
+  read_guides $::env(ECO_GUIDE)
+} else {
+  read_guides $base_dir/6_global.guide
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
-set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The base's cells as they stand, for the counts of the report.
@@ -33,8 +47,9 @@ source $build_dir/patch.tcl
 global_connect
 
 # Every net that the patch made has one driver and a load.
+set prefixes [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "reserve_eco"}]
 foreach net [$block getNets] {
-  if {![string match reserve_eco_net_* [$net getName]]} continue
+  if {1 ni [lmap prefix $prefixes { string match ${prefix}_net_* [$net getName] }]} continue
   set drivers 0
   set loads 0
   foreach iterm [$net getITerms] {

@@ -442,14 +442,17 @@ def main():
     parser.add_argument("--cut", choices=["earliest", "cover"], default="cover")
     parser.add_argument("--patterns", help="JSON lines, each a map of sources to 0 or 1")
     parser.add_argument("--patched", help="the patched base netlist, written as Verilog")
+    parser.add_argument("--prefix", default="reserve_eco", help="start of every new cell and net name")
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
     start = time.time()
     sys.setrecursionlimit(20000)
     verbose = args.verbose
 
-    global CELLS
+    global CELLS, CELL_PREFIX, NET_PREFIX
     CELLS = read_liberty(args.liberty)
+    CELL_PREFIX = f"{args.prefix}_cell_"
+    NET_PREFIX = f"{args.prefix}_net_"
     if args.patterns and os.path.exists(args.patterns):
         with open(args.patterns) as stream:
             PATTERNS.extend(json.loads(line) for line in stream if line.strip())
@@ -712,6 +715,7 @@ def main():
     
         rewired = []                         # (base sink instance, pin, net)
         redriven = []                        # (base net, old driver, old pin)
+        box_inputs = {}                      # (new register, pin) -> net copied straight
 
         def sink_anchor(key):
             inst = key.split("/")[0]
@@ -757,6 +761,13 @@ def main():
             pin = base_sink_pin(key)
             if pin is None:
                 fail(f"output port {key} changed, which the patch does not handle")
+            # A new register's input that still differs takes its logic copied straight, past any
+            # re-driven net.
+            if pin[0] not in base.insts:
+                copy_net = new_net()
+                copy_driver(net, anchor, {net: copy_net})
+                box_inputs[pin] = copy_net
+                return
             if base.insts[pin[0]][1].get(pin[1]) != target:
                 rewired.append((pin[0], pin[1], target))
 
@@ -777,7 +788,7 @@ def main():
                     if new.driver.get(net, ("", ""))[0] == "port":
                         connections[pin] = base.port_net[new.driver[net][1]]
                     else:
-                        connections[pin] = redrive.get(net) or mapped.get(net)
+                        connections[pin] = box_inputs.get((name, pin)) or redrive.get(net) or mapped.get(net)
                 insts[name] = (master, connections)
             patched = Netlist.__new__(Netlist)
             patched.path = "patched base"
