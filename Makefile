@@ -143,12 +143,32 @@ include eco/eco.mk
 # INJECTION RESERVE ECO
 include eco_reserve.mk
 
+# CREDIT FIX ECO
+include eco_credit.mk
+
 # SIGN-OFF
-# Both revisions from the sources: the base's whole sign-off run and the project's own checks on
-# its final layout, then the ECO on that layout, its sign-off run and the same checks on it. With
-# make -j 2 the ECO's run goes beside the base's once its layout is built.
-.PHONY: signoff signoff-base signoff-eco signoff-eco-run
-signoff: signoff-base signoff-eco
+# Release 1.1: both fixed revisions from the sources. The released layouts of 1.0 are built on the
+# way, then the credit fix on each of them, its sign-off run, its broken bench copies and the
+# project's own checks on its final layout. With make -j 2 the two sign-off runs go side by side.
+.PHONY: signoff signoff-credit signoff-eco-credit signoff-credit-run signoff-eco-credit-run
+signoff: signoff-credit signoff-eco-credit
+
+signoff-credit: signoff-credit-run
+	$(MAKE) -k eco-credit-checks eco-credit-broken
+
+signoff-eco-credit: signoff-eco-credit-run
+	$(MAKE) -k eco-credit2-checks eco-credit2-broken
+
+signoff-credit-run: eco-credit build/credit/src.done
+	$(SIGNOFF) run signoff/$(TOP)_credit.toml -j $(SIGNOFF_JOBS) --record --out $(CREDIT_BASE_DIR)/signoff
+
+signoff-eco-credit-run: eco-credit2 build/eco_credit/src.done
+	$(SIGNOFF) run signoff/$(TOP)_eco_credit.toml -j $(SIGNOFF_JOBS) --record --out $(CREDIT_ECO_DIR)/signoff
+
+# Release 1.0: the base's whole sign-off run and the project's own checks on its final layout,
+# then the reserve ECO on that layout, its sign-off run and the same checks on it.
+.PHONY: signoff-1.0 signoff-base signoff-eco signoff-eco-run
+signoff-1.0: signoff-base signoff-eco
 
 signoff-base: signoff-run
 	$(MAKE) -k scan-shift NETLIST=$(BUILD_DIR)/final.v xstate vt-share DEF=$(BUILD_DIR)/final.def skew

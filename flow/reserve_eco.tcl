@@ -78,7 +78,7 @@ puts "eco: [dict size $open_insts] cells and [dict size $open_nets] nets open to
 
 # Repaired nets are timed on estimates until they are routed again, and those read a few ps short
 # of the extraction, so setup is repaired with a margin.
-set reserve_setup_margin 15
+set reserve_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 15}]
 # Sign-off's extraction read one new pin's slew 5% above the flow's (335 ps against the 320 ps
 # limit, on a NOR5 that drives one input), so the patch's slews and loads are repaired to a fifth
 # below the limits.
