@@ -47,6 +47,7 @@
     "top": "rtr_tb",
     "files": [
       "tb/rtr_ref_model.sv",
+      "tb/rtr_ref_cfg.sv",
       "tb/rtr_tb_env.sv",
       "tb/rtr_tb_link.sv",
       "tb/rtr_tb_host.sv",

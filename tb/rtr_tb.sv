@@ -3,6 +3,7 @@ module rtr_tb;
   timeprecision 1ps;
 
   import rtr_ref_model::*;
+  import rtr_ref_cfg::*;
   import rtr_tb_env::*;
 
   // CONFIGURATIONS
@@ -298,9 +299,70 @@ module rtr_tb;
       model_difference(18, $sformatf("scan_out %h in functional mode, model 0000", scan_out));
   endfunction
 
+  // CONFIGURATION MODEL
+  // Every AXI output is compared at each cfg_clk edge from the model's first
+  // cfg reset on. rdata has no reset, so it is compared once a read has
+  // loaded it. The model counts the events of the cycle model, so it steps
+  // before that does.
+  cfg_model cfg_unit = new();
+  string axi_names[8] = '{"axi_awready", "axi_wready", "axi_bvalid", "axi_bresp", "axi_arready", "axi_rvalid",
+                          "axi_rresp", "axi_rdata"};
+  int axi_first_difference[8] = '{default: 0};
+  int axi_compared = 0;
+
+  function automatic void axi_difference(int index, logic [31:0] seen, bit [31:0] expected);
+    if (axi_first_difference[index] == 0)
+      axi_first_difference[index] = cycle - 1;
+    fail($sformatf("model: %s %0h, model %0h", axi_names[index], seen, expected));
+  endfunction
+
+  function automatic void compare_axi();
+    if (axi_awready !== cfg_unit.ready[CHANNEL_AW])
+      axi_difference(0, axi_awready, cfg_unit.ready[CHANNEL_AW]);
+    if (axi_wready !== cfg_unit.ready[CHANNEL_W])
+      axi_difference(1, axi_wready, cfg_unit.ready[CHANNEL_W]);
+    if (axi_bvalid !== cfg_unit.bvalid)
+      axi_difference(2, axi_bvalid, cfg_unit.bvalid);
+    if (axi_bresp !== cfg_unit.bresp)
+      axi_difference(3, axi_bresp, cfg_unit.bresp);
+    if (axi_arready !== cfg_unit.ready[CHANNEL_AR])
+      axi_difference(4, axi_arready, cfg_unit.ready[CHANNEL_AR]);
+    if (axi_rvalid !== cfg_unit.rvalid)
+      axi_difference(5, axi_rvalid, cfg_unit.rvalid);
+    if (axi_rresp !== cfg_unit.rresp)
+      axi_difference(6, axi_rresp, cfg_unit.rresp);
+    if (cfg_unit.rdata_known && axi_rdata !== cfg_unit.rdata)
+      axi_difference(7, axi_rdata, cfg_unit.rdata);
+    axi_compared++;
+  endfunction
+
+  function automatic void step_cfg_model();
+    if (cfg_clk && cfg_unit.known)
+      compare_axi();
+    cfg_unit.observe(model);
+    cfg_unit.cfg_edge = cfg_clk;
+    cfg_unit.core_rst_n = core_rst_n;
+    cfg_unit.cfg_rst_n = cfg_rst_n;
+    cfg_unit.awvalid = axi_awvalid === 1'b1;
+    cfg_unit.awaddr = axi_awaddr;
+    cfg_unit.wvalid = axi_wvalid === 1'b1;
+    cfg_unit.wdata = axi_wdata;
+    cfg_unit.wstrb = axi_wstrb;
+    cfg_unit.bready = axi_bready === 1'b1;
+    cfg_unit.arvalid = axi_arvalid === 1'b1;
+    cfg_unit.araddr = axi_araddr;
+    cfg_unit.rready = axi_rready === 1'b1;
+    for (int link = 0; link < 8; link++) begin
+      cfg_unit.rx_up[link] = rx_up[link] === 1'b1;
+      cfg_unit.tx_up[link] = tx_up[link] === 1'b1;
+    end
+    cfg_unit.step();
+  endfunction
+
   always @(posedge core_clk) begin
     if (judge)
       compare_model();
+    step_cfg_model();
     model.rst_n = core_rst_n;
     for (int link = 0; link < 8; link++) begin
       model.rx_valid[link] = rx_valid[link] === 1'b1;
@@ -648,6 +710,10 @@ module rtr_tb;
     for (int port = 0; port < 19; port++)
       if (first_difference[port] != 0)
         $display("model: %s first differs at cycle %0d", output_names[port], first_difference[port]);
+    for (int index = 0; index < 8; index++)
+      if (axi_first_difference[index] != 0)
+        $display("model: %s first differs at cycle %0d", axi_names[index], axi_first_difference[index]);
+    $display("FIGURE axi_compared_cycles %0d", axi_compared);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1488,6 +1554,7 @@ module rtr_tb;
     join
     wait_idle();
     check_counters();
+    sampling_edges();
 
     // With ENABLE cleared a sender that holds credits may still send, and
     // its flits are forwarded, but no credit comes back and the host port
@@ -1540,6 +1607,42 @@ module rtr_tb;
     run_traffic(300, flows, 30, MAX_LENGTH);
     directed_routing_writes();
     finish_run();
+  endtask
+
+  // SAMPLING EDGES
+  // STATUS is read at each offset from a change of rx_up and tx_up, and the
+  // flit counters of busy ports are read back to back, so that the cycle model
+  // of the configuration unit meets its sampling edges exactly. The model
+  // comparison judges every read.
+  task automatic sampling_edges();
+    int flows[PORTS];
+    bit [31:0] data;
+    bit [1:0] resp;
+    for (int offset = 0; offset < 12; offset++)
+      for (int falling = 1; falling >= 0; falling--) begin
+        fork
+          u_axi.read(ADDR_STATUS, data, resp);
+          begin
+            repeat (offset) @(posedge core_clk);
+            rx_up_request[LINK_ZM] = !falling;
+            tx_up_request[LINK_WP] = !falling;
+          end
+        join
+        repeat (60) @(posedge core_clk);
+      end
+
+    all_flows(flows, ANY);
+    flows[HOST] = HOST;
+    fork
+      run_traffic(400, flows, 30, MAX_LENGTH);
+      repeat (8) begin
+        u_axi.read(counter_addr(CNT_EJ_FLITS), data, resp);
+        u_axi.read(counter_addr(CNT_INJ_FLITS), data, resp);
+        u_axi.read(counter_addr(CNT_TX_FLITS + LINK_XP), data, resp);
+        u_axi.read(counter_addr(CNT_RX_FLITS + LINK_XM), data, resp);
+      end
+    join
+    wait_idle();
   endtask
 
   // ODD LENGTHS ON ALTERNATING VCS
