@@ -29,7 +29,7 @@ LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: all synth floorplan scan global place report picture picture-final check-floorplan early equiv bench model model-broken ci ci-bench FORCE
+.PHONY: all synth floorplan scan global place report picture picture-final check-floorplan early equiv bench bench-broken model model-broken ci ci-bench FORCE
 all: report
 
 # CONTENT HASHES
@@ -124,6 +124,33 @@ model:
 # Broken variants of the models, each of which must fail its named check
 model-broken:
 	$(MAKE) -C model -k -j2 broken
+
+# Broken copies of the bench's cycle model, each of which must fail its named run with its named line
+BENCH_BROKEN = $(sort $(wildcard tests/cases/bench_model-*.patch))
+BENCH_BROKEN_DIR = build/bench/broken
+
+bench-broken:
+	@mkdir -p $(BENCH_BROKEN_DIR)
+	@failed=""; \
+	for case in $(BENCH_BROKEN); do \
+	  name=$$(basename $$case .patch); name=$${name#bench_model-}; \
+	  run=$$(sed -n 's/^Run: //p' $$case); expect=$$(sed -n 's/^Expect: //p' $$case); \
+	  copy=$(BENCH_BROKEN_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r design.json rtl tb models $$copy/; \
+	  if ! patch -s -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case; then \
+	    echo "FAIL $$name: patch does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  (cd $$copy && $(SIM) --top $(BENCH_TOP) $(RTL) $(wildcard models/*.sv) $(BENCH_FILES) +test=$$run) \
+	    > $$copy/$$run.log 2>&1; \
+	  if grep -q -x 'BENCH PASS' $$copy/$$run.log; then \
+	    echo "FAIL $$name: $$run passes"; failed="$$failed $$name"; \
+	  elif grep -q -F "$$expect" $$copy/$$run.log; then \
+	    echo "pass $$name: $$run fails with \"$$(grep -m1 -F "$$expect" $$copy/$$run.log)\""; \
+	  else \
+	    echo "FAIL $$name: \"$$expect\" not printed, see $$copy/$$run.log"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	test -n "$(BENCH_BROKEN)" && test -z "$$failed"
 
 # Unit benches of the buffers, the switch and the configuration unit
 unit: buffers-check switch-check cfg-check
