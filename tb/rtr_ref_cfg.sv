@@ -175,11 +175,12 @@ package rtr_ref_cfg;
 
     // COUNTER EVENTS
     // Each unit registers its events at the edge at which it acts on a flit,
-    // so the counters take them one edge later. The ejection buffer counts a
-    // flit at the edge after the transfer, which is the edge after popped is
-    // set, so its event is taken at this edge. Call before the core model
-    // steps, which moves this state on.
+    // and the counter adds them at the next edge. The ejection buffer's event
+    // is its popped flag, set at the transfer, so it is added at the edge that
+    // observes it. Call before the core model steps, since stepping moves this
+    // state on.
     function void observe(core_model core);
+      rx_model rx;
       bit taken;
       bit fill;
       bit head_now;
@@ -191,19 +192,20 @@ package rtr_ref_cfg;
       bit overrun;
 
       for (int link = 0; link < LINKS; link++) begin
-        taken = core.rx[link].in_valid && core.rx[link].in_up && !core.rx[link].filling && !core.rx[link].reset;
-        fill = core.rx[link].in_packet && (!core.rx[link].in_up || core.rx[link].filling) && !core.rx[link].reset;
-        head_now = !core.rx[link].in_packet;
-        flit_vc = head_now ? core.rx[link].in_side[2] : core.rx[link].packet_vc;
-        length_field = core.rx[link].in_flit[36:32];
-        length = framed_length(core.rx[link].in_flit);
-        tail_due = head_now ? length == 1 : core.rx[link].left == 1;
-        framing_error = core.rx[link].in_side[1] != head_now || core.rx[link].in_side[0] != tail_due ||
-                        (!head_now && core.rx[link].in_side[2] != core.rx[link].packet_vc) ||
+        rx = core.rx[link];
+        taken = rx.in_valid && rx.in_up && !rx.filling && !rx.reset;
+        fill = rx.in_packet && (!rx.in_up || rx.filling) && !rx.reset;
+        head_now = !rx.in_packet;
+        flit_vc = head_now ? rx.in_side[2] : rx.packet_vc;
+        length_field = rx.in_flit[36:32];
+        length = framed_length(rx.in_flit);
+        tail_due = head_now ? length == 1 : rx.left == 1;
+        framing_error = rx.in_side[1] != head_now || rx.in_side[0] != tail_due ||
+                        (!head_now && rx.in_side[2] != rx.packet_vc) ||
                         (head_now && (length_field == 0 || length_field > MAX_LENGTH));
-        overrun = core.rx[link].queue.held[flit_vc] == VC_CREDITS;
+        overrun = rx.queue.held[flit_vc] == VC_CREDITS;
         observed[CNT_RX_FLITS + link] = taken;
-        observed[CNT_RX_ERRORS + link] = (taken && (framing_error || overrun)) || (fill && !core.rx[link].filling);
+        observed[CNT_RX_ERRORS + link] = (taken && (framing_error || overrun)) || (fill && !rx.filling);
         observed[CNT_TX_FLITS + link] = core.tx_valid(link);
       end
 
