@@ -390,7 +390,7 @@ The AXI4-Lite slave takes one transaction at a time. A write needs its address
 and its data, which may come in either order, and gets one response. When a
 write and a read are both ready in the same ``cfg_clk`` cycle, the write is
 done first. Address bits ``[1:0]`` are ignored. ``axi_wstrb`` selects the bytes
-written. The ready outputs are registered and may toggle.
+written. The ready outputs are registered and toggle (see `AXI timing`_).
 
 ======== ================ ====== =========== =====================================
 offset   name             access reset       contents
@@ -433,11 +433,32 @@ Responses:
   the core is in reset. A read returns 0 and a write is ignored. ``ID`` and
   ``STATUS`` answer ``OKAY`` at all times.
 
+``STATUS`` is sampled at the edge at which the read is answered. Bit 0 is 1
+when the core logic is cleared at that edge. The ``rx_<link>_up`` bits are the
+pins as sampled one ``core_clk`` edge earlier, and the ``tx_<link>_up`` bits
+the pins as sampled two edges earlier.
+
 The counters are 32 bits and wrap. ``RX_FLITS`` counts every flit taken while
 the link is up and ``INJ_FLITS`` every transfer on the injection port, dropped
 flits included. ``TX_FLITS`` counts every flit sent. A write loads the
 counter. An event in the core cycle in which the write is applied is added to
 the written value, so no event is lost.
+
+Each event is counted at a fixed ``core_clk`` edge after the port edge ``e``
+that brings it. A counter holds the event after that edge, so a read that
+samples at the next edge or later sees it.
+
+============================= ================================================= ==========
+counter                       event at port edge ``e``                          counted at
+============================= ================================================= ==========
+``RX_FLITS``, ``RX_ERRORS``   a flit sampled on ``rx_<link>``                   ``e + 2``
+``RX_ERRORS``                 ``rx_<link>_up`` first sampled low while a packet ``e + 2``
+                              is incomplete (the packet completed with fillers)
+``INJ_FLITS``, ``INJ_ERRORS`` an injection transfer                             ``e + 2``
+``TX_FLITS``                  a flit taken by the neighbour, that is            ``e + 1``
+                              ``tx_<link>_valid`` high before edge ``e``
+``EJ_FLITS``                  an ejection transfer                              ``e + 1``
+============================= ================================================= ==========
 
 Software must write ``COORD``, ``RING_SIZE`` and ``DATELINE`` only while no
 packet is inside the router, that is after a core reset before ``ENABLE`` is
@@ -472,16 +493,41 @@ the one handled first is seen first, and the write goes first when both are
 ready together. A read taken while a write still lacks its address or its data
 goes first.
 
-Let ``h`` be the ``core_clk`` edge of a transaction's last handshake.
+AXI timing
+~~~~~~~~~~
 
-* The core side takes the access at ``h + 3``, or at ``h + 5`` for a read that
-  was ready in the same cycle as a write. A read samples at that edge, and a
-  write takes effect at the next one.
-* An event at the edge where a write takes effect is added to the written
-  value. An event one or two edges earlier is overwritten.
-* No address or data beat is taken while a transaction is executing or its
-  response is waiting. While the slave is idle a beat is taken within two
-  ``cfg_clk`` cycles.
+Let ``h`` be the ``core_clk`` edge of a transaction's last handshake. Every
+edge of the AXI side named here is also a ``cfg_clk`` edge.
+
+* The transaction is handed to the core side at ``h + 2``, and the core side
+  takes the access at ``h + 3``. A read samples at that edge, so it returns the
+  value that the register holds before it. A write takes effect at ``h + 4``.
+* The response is raised at ``h + 4``. ``axi_bvalid`` or ``axi_rvalid`` is then
+  high from the cycle after that edge up to the edge of its handshake.
+* A read whose address is held while a write is complete or executing waits
+  for the write and is handed over at the edge at which the write's response
+  is raised. A read that was ready in the same cycle as a write is therefore
+  taken by the core side at ``h + 5`` and answered at ``h + 6``.
+* An event counted at the edge where a write takes effect is added to the
+  written value. An event counted one or two edges earlier is overwritten.
+
+The ready outputs are high for single ``cfg_clk`` cycles. A ready is set at a
+``cfg_clk`` edge only when it was low, its channel holds no beat, and the slave
+is idle. The slave is idle at an edge when no transaction was handed over and
+left unanswered before it, none is handed over at it, and no response is
+waiting. An idle slave therefore raises every ready whose channel is empty in
+every other cycle, all in step, and a beat is taken within two ``cfg_clk``
+cycles. A taken beat is held until its transaction is handed over. No beat is
+taken while a transaction executes or a response waits, and the readies are
+set again at the first ``cfg_clk`` edge after the handshake of the last
+waiting response.
+
+``axi_bresp`` and ``axi_rresp`` hold the last response until the next one and
+return to ``OKAY`` in a configuration reset. ``axi_rdata`` holds the data of
+the last read that the core side answered. No reset clears it, so it is
+undefined until the first read, and a read answered at the first edge at which
+the configuration logic is cleared still loads it, though its response is
+lost.
 
 Router enable
 -------------
