@@ -708,10 +708,27 @@ model steps the buffers, slices, turn queues and turn buffers of this
 specification at every edge from the port inputs alone. From the first reset
 on, the bench compares every link transmit port, the ejection port, every
 ``rx_<link>_credit``, ``inj_ready`` and ``scan_out`` with it in each cycle, so
-latency and arbitration under contention are checked as well as data. The AXI
-ports are checked by the bench's master for protocol, responses and read data
-and for the edges of the interface note, but not cycle by cycle against a
-model.
+latency and arbitration under contention are checked as well as data.
+
+The reference model also holds the configuration unit, written from the
+interface note. It steps the AXI slave (readies, held beats, hand-over to the
+core side and answers), the registers and counters with the edges at which
+writes take effect and events are counted, both reset synchronizers and the
+sampling of ``STATUS``. Counter events come from the model's own buffers and
+outputs. The routing registers and ``ENABLE`` that the buffers and slices use
+still come from the bench's record of each write and its edge, not from this
+part of the model. The bench compares ``axi_awready``, ``axi_wready``,
+``axi_bvalid``, ``axi_bresp``, ``axi_arready``, ``axi_rvalid``, ``axi_rresp``
+and ``axi_rdata`` with it at every ``cfg_clk`` edge from the first
+configuration reset on. ``axi_rdata`` has no reset and is undefined until the
+first read, so it is compared from the first read answer on. Each run prints
+``FIGURE axi_compared_cycles N``, the number of ``cfg_clk`` cycles compared.
+The bench's AXI master still checks the protocol and the responses and read
+data that each test expects. ``make bench-broken`` runs broken copies of the
+model kept with the test cases, each of which must fail its named run. The copy
+that raises the write response one cycle late fails the ``axi`` run at its
+first write.
+
 Each run is selected with ``+test=NAME``.
 
 ==================== ============================================================
@@ -764,6 +781,10 @@ run                  what it checks
                      ``tx_yp`` (both leave on the new VC), and ``ENABLE``
                      cleared and set three times under random traffic with the
                      routing registers rewritten with their own values.
+                     ``STATUS`` read at twelve offsets from a fall and a rise
+                     of ``rx_zm_up`` and ``tx_wp_up``, and the flit counters of
+                     busy ports read back to back under traffic, so that the
+                     model's sampling edges are met.
 ``odd_lengths``      odd-length packets alternating between VCs under backlog at
                      full rate. No loss, order kept, one flit a cycle. A lone tail
                      in a pairing register on every link VC and the host.
