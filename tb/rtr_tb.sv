@@ -1739,6 +1739,7 @@ module rtr_tb;
     wait_idle();
     starved_lane();
     starved_lane_sustained();
+    tied_read_slot();
     finish_run();
   endtask
 
@@ -1960,5 +1961,6 @@ module rtr_tb;
   endtask
 
   `include "rtr_tb_directed.svh"
+  `include "rtr_tb_tied_read.svh"
 
 endmodule
