@@ -331,11 +331,17 @@ gave eight more cases.
        the port inputs every cycle, and every transmit, ejection, credit,
        ``inj_ready`` and ``scan_out`` output is compared in every cycle of all
        twelve runs. The AXI outputs are checked for protocol, response and
-       data only. The ``last_vc`` tie-order mutant of ``u_rx_yp`` still passes
-       every run, because each tie that the runs reach follows a cycle with a
-       pop; an induction proof that the tie can't follow a cycle without one
-       did not close (its step fails at depths 16 and 28).
-     - all twelve bench runs; the mutant stays listed
+       data only. The ``last_vc`` tie-order mutant of ``u_rx_yp`` passed
+       every run, because no run reached a tied read slot after a cycle
+       without a pop. The induction lemma that this state can't occur was
+       false. The formal ``tie`` task reaches it 22 cycles after reset, and
+       the tied read slot case drives that trace into ``rx_yp`` with one
+       credit for each pop, so ``tx_ym`` idles for one cycle where the mutant
+       would not. With the mutant applied to ``u_rx_yp`` in a copy of the RTL,
+       ``+test=shared_lanes`` fails at ``tx_ym`` in both simulators. The
+       sign-off mutants check has not been run again since.
+     - all twelve bench runs, ``make formal`` (``tie``), ``+test=shared_lanes``
+       (tied read slot)
    * - S-5
      - The starved holding-word state of row L-5 costs one idle cycle at a
        port that should carry one flit a cycle.
