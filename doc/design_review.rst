@@ -338,8 +338,9 @@ gave eight more cases.
        the tied read slot case drives that trace into ``rx_yp`` with one
        credit for each pop, so ``tx_ym`` idles for one cycle where the mutant
        would not. With the mutant applied to ``u_rx_yp`` in a copy of the RTL,
-       ``+test=shared_lanes`` fails at ``tx_ym`` in both simulators. The
-       sign-off mutants check has not been run again since.
+       ``+test=shared_lanes`` fails at ``tx_ym`` in both simulators, and so
+       does the mutated design of the last sign-off run with its mutant 95
+       selected. The sign-off mutants check itself has not been run again.
      - all twelve bench runs, ``make formal`` (``tie``), ``+test=shared_lanes``
        (tied read slot)
    * - S-5
