@@ -1842,6 +1842,7 @@ module rtr_tb;
     wait_idle();
     starved_lane();
     starved_lane_sustained();
+    tied_read_slot();
     finish_run();
   endtask
 
@@ -2063,5 +2064,6 @@ module rtr_tb;
   endtask
 
   `include "rtr_tb_directed.svh"
+  `include "rtr_tb_tied_read.svh"
 
 endmodule
