@@ -115,8 +115,12 @@ equiv: $(BUILD_DIR)/4_placed.odb
 	$(run_equiv)
 
 # SIMULATION AND MODELS
+# The simulator's exit status does not carry the bench's verdict, so the last line decides.
 bench:
-	$(SIM) --top $(BENCH_TOP) $(RTL) $(wildcard models/*.sv) $(BENCH_FILES) $(BENCH_ARGS)
+	@mkdir -p build/bench
+	$(SIM) --top $(BENCH_TOP) $(RTL) $(wildcard models/*.sv) $(BENCH_FILES) $(BENCH_ARGS) > build/bench/run.log 2>&1; \
+	  status=$$?; grep -v '^FIGURE' build/bench/run.log | tail -3; \
+	  [ $$status -eq 0 ] && grep -v '^FIGURE' build/bench/run.log | grep -qx 'BENCH PASS'
 
 model:
 	$(MAKE) -C model
