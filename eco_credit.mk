@@ -38,7 +38,7 @@ $(eval $(call credit_sources,eco_credit,$(ECO_SRC),$(ECO_DIR)/src.done))
 define credit_layout
 $(1)_ENV = ECO_BASE=$(3) ECO_DIR=$(2) ECO_START=$(4) ECO_GUIDE=$(5) ECO_FILL_DEF=$(3)/final.def \
   ECO_PREFIX="credit_eco credit_cut" ECO_FILL_PREFIX=$(6) ECO_REPORT=eco_credit \
-  ECO_SETUP_MARGIN=30
+  ECO_SETUP_MARGIN=40
 
 $(2)/synth.v: $(call hashed,$($(1)_RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) flow/config.tcl)
 	@mkdir -p $(2)

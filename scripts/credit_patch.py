@@ -144,16 +144,13 @@ def main():
         in_debt_n = [patch.cell("OR2x2", A=top[vc][0], B=top[vc][1]) for vc in range(2)]
 
         # REFUSED HEADS
-        # The head bit reads low for a head on a VC in debt, which makes it a headless flit.
-        # The head bit feeds the buffer's occupancy count, which is near the limit, so the count
-        # bits reach it through two gates of the low threshold, and the select has its own inverter.
-        select_vc = patch.cell("INVx2", FAST, A=side_vc_n)
-        debt_select = patch.cell("OAI33xp33", FAST, A1=side_vc_n, A2=top[1][0], A3=top[1][1],
-                                 B1=select_vc, B2=top[0][0], B3=top[0][1])
-        moved_select = patch.cell("OAI22xp5", FAST, A1=side_vc_n, A2=moved_n[1], B1=select_vc, B2=moved_n[0])
+        # The head bit reads low for a head while either VC is in debt or was paid a moved flit in
+        # the cycle before, which makes it a headless flit. The head bit feeds the buffer's
+        # occupancy count, which is near the limit, so these gates take the low threshold.
+        debt_now_n = [patch.cell("OA21x2", FAST, A1=top[vc][0], A2=top[vc][1], B=moved_n[vc]) for vc in range(2)]
+        debt_any = patch.cell("NAND2xp5", FAST, A=debt_now_n[0], B=debt_now_n[1])
         _, _, head_raw_n = patch.redrive(head_n)
-        head_eff_n = patch.cell("AO221x2", FAST, A1=in_packet_n, A2=debt_select, B1=in_packet_n, B2=moved_select,
-                                C=head_raw_n)
+        head_eff_n = patch.cell("AO21x2", FAST, A1=in_packet_n, A2=debt_any, B=head_raw_n)
         patch.cells[-1][2]["Y"] = head_n
         patch.nets.remove(head_eff_n)
         headless = patch.cell("AND3x1", A=taken, B=in_packet_n, C=head_n)
