@@ -693,7 +693,9 @@ module rtr_tb;
   // that turn buffer's flow alone, and the port counts measure every turn
   // buffer too. Phase 0: turn buffer X (injection) on tx_xp, Y (X slice) on
   // tx_yp, Z (Y slice) on tx_zp, W (Z slice) on tx_wp, E (W slice) on ej.
-  // Phase 1 does the same on the minus links.
+  // Phase 1 does the same on the minus links. Each 1,000-cycle window is a
+  // saturated window of every turn buffer, in which the turn flow build of
+  // the bench counts the buffers' own writes and reads.
   task automatic test_workload();
     int flows[PORTS];
     int unsigned start_counts[PORTS];
@@ -709,7 +711,10 @@ module rtr_tb;
         flows = '{LINK_YM, LINK_XP, LINK_ZM, LINK_YP, LINK_WM, LINK_ZP, HOST, LINK_WP, LINK_XM};
       run_traffic(300, flows, 40, MAX_LENGTH);
       start_counts = out_flits;
+      turn_window_name = phase;
+      turn_window_open = '1;
       run_traffic(1000, flows, 40, MAX_LENGTH);
+      turn_window_open = '0;
       line = "";
       for (int port = 0; port < PORTS; port++) begin
         moved = int'(out_flits[port] - start_counts[port]);
@@ -720,6 +725,7 @@ module rtr_tb;
       $display("workload phase %0d, flits in 1000 cycles:%s", phase, line);
       wait_idle();
     end
+    turn_windows_done = 1;
 
     // Both VCs of rx_zm backlogged with 17-flit packets for tx_zp, its only
     // source, so the lanes take turns at each packet boundary.
@@ -1739,6 +1745,7 @@ module rtr_tb;
     wait_idle();
     starved_lane();
     starved_lane_sustained();
+    turn_buffers_contended();
     finish_run();
   endtask
 

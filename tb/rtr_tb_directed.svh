@@ -281,10 +281,224 @@
     wait_idle();
   endtask
 
+  // TURN BUFFERS UNDER CONTENTION
+  // Turn buffers Y, Z, W and E in turn, each fed by every one of its sources with 17-flit packets
+  // for the one output that it alone feeds, so that its input is oversubscribed and its consumer is
+  // free. The output must carry 1,000 flits in the 1,000-cycle window.
+  task automatic turn_buffers_contended();
+    int outputs[DIMS];
+    int flows[PORTS];
+    int unsigned start;
+    int moved;
+    string names;
+    names = "xyzwe";
+    outputs = '{LINK_YP, LINK_ZM, LINK_WP, HOST};
+    for (int turn = 1; turn <= DIMS; turn++) begin
+      all_flows(flows, IDLE);
+      flows[HOST] = (turn < DIMS) ? outputs[turn - 1] : HOST;
+      for (int link = 0; link < 2 * turn; link++)
+        flows[link] = outputs[turn - 1];
+      run_traffic(300, flows, 20, MAX_LENGTH);
+      start = out_flits[outputs[turn - 1]];
+      turn_window_name = 2;
+      turn_window_open[turn] = 1;
+      run_traffic(1000, flows, 20, MAX_LENGTH);
+      turn_window_open[turn] = 0;
+      moved = int'(out_flits[outputs[turn - 1]] - start);
+      $display("turn buffer %s under contention, %s moved %0d flits in 1000 cycles", names.substr(turn, turn),
+               port_name(outputs[turn - 1]), moved);
+      if (moved != 1000)
+        fail($sformatf("turn buffer %s under contention: %s moved %0d flits in 1000 cycles", names.substr(turn, turn),
+                       port_name(outputs[turn - 1]), moved));
+      wait_idle();
+    end
+    turn_windows_done = 1;
+  endtask
+
+  // ROUTING WRITES AT RANDOM TIMES
+  // COORD, RING_SIZE and DATELINE are written with random values and byte strobes at random edges
+  // while random traffic flows. Every byte written comes from CONFIG_A or CONFIG_ALTERED, whose
+  // fields are each below the smaller ring size of the two, so every mixture is a legal
+  // configuration. Destinations are kept below both ring sizes too.
+  localparam config_t CONFIG_ALTERED = '{coord: 32'h02_05_01_00, ring_size: 32'h08_08_05_07, dateline: 32'h06_06_01_03};
+  localparam int RANDOM_ROUTING_WRITES = 120;
+
+  typedef struct {
+    int edge_number;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0] strobes;
+  } routing_write_t;
+
+  bit follow_routing_writes = 0;
+  int routing_model_delay = 0;          // edges added before the model sees a write
+  routing_write_t routing_writes_due[$];
+  int routing_writes_applied = 0;
+  int routing_values_changed = 0;
+  config_t value_before_write;
+  config_t value_after_write;
+  int last_write_edge = -10;
+  int heads_kept_at_edge = 0;           // loaded at w, routed differently by the new value
+  int heads_taken_after_edge = 0;       // loaded at w + 1, routed differently by the old value
+  bit address_taken = 0;
+  bit data_taken = 0;
+  bit [11:0] taken_addr;
+  bit [31:0] taken_data;
+  bit [3:0] taken_strobes;
+
+  // The write is taken from the AXI ports. It takes effect at h + 4, and a head loaded at that edge
+  // still has the old route, so the model sees the new value from edge h + 5.
+  always @(posedge cfg_clk) begin
+    if (follow_routing_writes) begin
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+        address_taken = 1;
+        taken_addr = {axi_awaddr[11:2], 2'b00};
+      end
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+        data_taken = 1;
+        taken_data = axi_wdata;
+        taken_strobes = axi_wstrb;
+      end
+      if (address_taken && data_taken) begin
+        if (taken_addr == ADDR_COORD || taken_addr == ADDR_RING_SIZE || taken_addr == ADDR_DATELINE)
+          routing_writes_due.push_back('{edge_number: cycle + 4 + routing_model_delay, addr: taken_addr,
+                                         data: taken_data, strobes: taken_strobes});
+        address_taken = 0;
+        data_taken = 0;
+      end
+    end
+  end
+
+  // Heads that the model loaded at this edge and whose port the last write changes. They show that
+  // the run reaches both sides of the edge at which a write takes effect.
+  function automatic int heads_moved_by_write();
+    int moved;
+    moved = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int vc = 0; vc < 2; vc++)
+        if (model.rx[link].queue.load[vc] && model.rx[link].queue.lane[vc].head &&
+            route(value_before_write, model.rx[link].queue.lane[vc].flit[31:0], link, vc).port !=
+            route(value_after_write, model.rx[link].queue.lane[vc].flit[31:0], link, vc).port)
+          moved++;
+    if (model.host.queue.load[0] && model.host.queue.lane[0].head &&
+        route(value_before_write, model.host.queue.lane[0].flit[31:0], HOST, 0).port !=
+        route(value_after_write, model.host.queue.lane[0].flit[31:0], HOST, 0).port)
+      moved++;
+    return moved;
+  endfunction
+
+  always @(negedge core_clk) begin
+    config_t previous;
+    if (follow_routing_writes && cycle == last_write_edge + 1)
+      heads_taken_after_edge += heads_moved_by_write();
+    while (routing_writes_due.size() != 0 && routing_writes_due[0].edge_number == cycle) begin
+      previous = cfg;
+      case (routing_writes_due[0].addr)
+        ADDR_COORD:     cfg.coord = apply_strobes(cfg.coord, routing_writes_due[0].data, routing_writes_due[0].strobes);
+        ADDR_RING_SIZE: cfg.ring_size = apply_strobes(cfg.ring_size, routing_writes_due[0].data,
+                                                      routing_writes_due[0].strobes);
+        default:        cfg.dateline = apply_strobes(cfg.dateline, routing_writes_due[0].data,
+                                                     routing_writes_due[0].strobes);
+      endcase
+      record_config(cycle + 1, cfg);
+      routing_writes_applied++;
+      if (cfg != previous)
+        routing_values_changed++;
+      void'(routing_writes_due.pop_front());
+      value_before_write = previous;
+      value_after_write = cfg;
+      last_write_edge = cycle;
+      heads_kept_at_edge += heads_moved_by_write();
+    end
+  end
+
+  function automatic bit below_both_ring_sizes(bit [31:0] dest);
+    for (int dim = 0; dim < DIMS; dim++)
+      if (field(dest, dim) >= field(CONFIG_A.ring_size, dim) || field(dest, dim) >= field(CONFIG_ALTERED.ring_size, dim))
+        return 0;
+    return 1;
+  endfunction
+
+  // As run_traffic with random outputs, but a packet whose destination is out of range under
+  // either configuration is withdrawn before it is sent.
+  task automatic traffic_for_both_configs(int cycles);
+    packet p;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      for (int src = 0; src < PORTS; src++) begin
+        if (src < LINKS && !rx_up_request[src])
+          continue;
+        while (queued_flits(src) < 30) begin
+          p = build(src, random_output(src), $urandom_range(1, MAX_LENGTH));
+          if (below_both_ring_sizes(p.dest))
+            queue_packet(p);
+          else
+            p.state = DROPPED;
+        end
+      end
+    end
+  endtask
+
+  task automatic random_routing_writes(int count);
+    bit [11:0] addrs[3];
+    config_t source;
+    bit [31:0] value;
+    int which;
+    addrs = '{ADDR_COORD, ADDR_RING_SIZE, ADDR_DATELINE};
+    repeat (count) begin
+      repeat ($urandom_range(0, 16)) @(posedge core_clk);
+      which = $urandom_range(0, 2);
+      source = $urandom_range(0, 1) ? CONFIG_A : CONFIG_ALTERED;
+      value = (which == 0) ? source.coord : (which == 1) ? source.ring_size : source.dateline;
+      axi_write_expect(addrs[which], value, 4'($urandom_range(1, 15)), RESP_OKAY);
+    end
+  endtask
+
+  task automatic routing_writes_at_random();
+    string fault;
+    if ($value$plusargs("routing_fault=%s", fault)) begin
+      if (fault == "late_model")
+        routing_model_delay = 1;
+      else if (fault == "early_model")
+        routing_model_delay = -1;
+      else if (fault == "arrival_only")
+        arrival_config_only = 1;
+      else
+        fail($sformatf("bench: unknown routing_fault %s", fault));
+    end
+    wait_idle();
+    config_steps.delete();
+    record_config(0, cfg);
+    follow_routing_writes = 1;
+    routes_open = 1;
+    axi_write_expect(ADDR_COORD, CONFIG_A.coord, 4'hF, RESP_OKAY);
+    axi_write_expect(ADDR_RING_SIZE, CONFIG_A.ring_size, 4'hF, RESP_OKAY);
+    axi_write_expect(ADDR_DATELINE, CONFIG_A.dateline, 4'hF, RESP_OKAY);
+    wait_core_edge(u_axi.write_edge + 6);
+
+    fork
+      traffic_for_both_configs(RANDOM_ROUTING_WRITES * 20);
+      random_routing_writes(RANDOM_ROUTING_WRITES);
+    join
+    wait_idle();
+    routes_open = 0;
+    follow_routing_writes = 0;
+
+    $display("routing writes at random: %0d writes applied, %0d changed a register, %0d packets left by a value written after their head arrived",
+             routing_writes_applied, routing_values_changed, routes_moved);
+    $display("routing writes at random: %0d heads loaded at the edge of a write and %0d at the next edge had their port changed by it",
+             heads_kept_at_edge, heads_taken_after_edge);
+    if (routing_values_changed == 0 || routes_moved == 0)
+      fail("bench: the random routing writes changed no route");
+    if (heads_kept_at_edge == 0 || heads_taken_after_edge == 0)
+      fail("bench: no head whose port a routing write changes was loaded at the write's edge or the next");
+  endtask
+
   task automatic directed_routing_writes();
     route_kept_at_head();
     vc_chosen_at_send();
     enable_under_traffic();
+    routing_writes_at_random();
     check_credits();
     check_counters();
   endtask

@@ -35,6 +35,7 @@ package rtr_tb_env;
     int out_cycles[$];
     int lost_after;
     bit timed;                          // uncontended, latency checked
+    bit route_open;                     // routing writes may meet its head, port settled at the output
 
     function new();
       id = 0;
@@ -48,6 +49,7 @@ package rtr_tb_env;
       in_cycle = 0;
       lost_after = 0;
       timed = 0;
+      route_open = 0;
       hop.port = 0;
       hop.vc = 0;
       hop.turns = 0;
@@ -414,8 +416,11 @@ package rtr_tb_env;
     end
     p.state = SENDING;
     p.hop = route(cfg, p.dest, p.src, p.src_vc);
-    key = order_key(p);
-    order[key].push_back(p.id);
+    p.route_open = routes_open;
+    if (!p.route_open) begin
+      key = order_key(p);
+      order[key].push_back(p.id);
+    end
     open_packets++;
   endfunction
 
@@ -436,6 +441,82 @@ package rtr_tb_env;
     if (p.state == SENDING)
       p.state = INSIDE;
     count_event(CNT_RX_ERRORS + p.src);
+  endfunction
+
+  // SATURATED TURN BUFFER WINDOWS
+  // One bit for each turn buffer, X to E, set while it has a source at full rate and a free
+  // consumer, for builds of the bench that count the turn buffers' own strobes.
+  bit [DIMS:0] turn_window_open = '0;
+  int turn_window_name = 0;
+  bit turn_windows_done = 0;
+
+  // ROUTING WRITES UNDER TRAFFIC
+  // Each value that the routing registers take, from the first edge at which a head is loaded with
+  // it. A packet sent while routes_open is set may leave by any of the values that stood from its
+  // head's arrival to its head's exit, and its order is checked per input VC and output port.
+  typedef struct {
+    int first_edge;
+    config_t value;
+  } config_step_t;
+
+  config_step_t config_steps[$];
+  bit routes_open = 0;
+  bit arrival_config_only = 0;          // the scoreboard takes only the value at the head's arrival
+  int open_route_last[int];             // in_cycle of the last head seen, by order key
+  int routes_moved = 0;                 // packets that left by a value written after their head arrived
+
+  function automatic void record_config(int first_edge, config_t value);
+    config_steps.push_back('{first_edge: first_edge, value: value});
+  endfunction
+
+  // VC of a head sent on link port under the registers in value. A packet that continues in its
+  // arrival dimension stays on VC1.
+  function automatic bit sent_vc(config_t value, int in_port, int in_vc, int port);
+    int dim;
+    bit minus;
+    dim = port / 2;
+    minus = port % 2;
+    if (in_port != HOST && in_port / 2 == dim && in_vc != 0)
+      return 1;
+    return crosses_dateline(value, dim, minus);
+  endfunction
+
+  function automatic void settle_open_route(packet p, int port, bit vc, int at);
+    config_t window[$];
+    int first;
+    bit port_found;
+    bit vc_found;
+    int key;
+    first = 0;
+    foreach (config_steps[i])
+      if (config_steps[i].first_edge <= p.in_cycle)
+        first = i;
+    foreach (config_steps[i])
+      if (i == first || (i > first && config_steps[i].first_edge <= at && !arrival_config_only))
+        window.push_back(config_steps[i].value);
+    port_found = 0;
+    vc_found = 0;
+    foreach (window[r])
+      if (route(window[r], p.dest, p.src, p.src_vc).port == port) begin
+        port_found = 1;
+        foreach (window[d])
+          if (port == HOST || sent_vc(window[d], p.src, p.src_vc, port) == vc)
+            vc_found = 1;
+      end
+    if (!port_found)
+      fail($sformatf("%s: packet %0d from %s leaves by no routing registers of its window (%0d values from edge %0d)",
+                     port_name(port), p.id, port_name(p.src), window.size(), p.in_cycle));
+    else if (!vc_found)
+      fail($sformatf("%s: packet %0d from %s on VC%0d, which no routing registers of its window give", port_name(port),
+                     p.id, port_name(p.src), vc));
+    if (route(window[0], p.dest, p.src, p.src_vc).port != port)
+      routes_moved++;
+    p.hop.port = port;
+    p.hop.vc = vc;
+    key = order_key(p);
+    if (open_route_last.exists(key) && open_route_last[key] >= p.in_cycle)
+      fail($sformatf("%s: packet %0d from %s VC%0d is out of order", port_name(port), p.id, port_name(p.src), p.src_vc));
+    open_route_last[key] = p.in_cycle;
   endfunction
 
   // OUTPUT EVENTS
@@ -462,10 +543,12 @@ package rtr_tb_env;
       end else if (p.state != SENDING && p.state != INSIDE) begin
         fail($sformatf("%s: packet %0d appears in state %s (duplicate or never sent)", port_name(port), id, p.state.name()));
       end
-      if (port != p.hop.port)
+      if (p.route_open)
+        settle_open_route(p, port, vc, at);
+      else if (port != p.hop.port)
         fail($sformatf("%s: packet %0d from %s should leave on %s", port_name(port), id, port_name(p.src), port_name(p.hop.port)));
       if (p.state != LOST) begin
-        if (order[order_key(p)].size() == 0 || order[order_key(p)][0] != id)
+        if (!p.route_open && (order[order_key(p)].size() == 0 || order[order_key(p)][0] != id))
           fail($sformatf("%s: packet %0d from %s VC%0d is out of order", port_name(port), id, port_name(p.src), p.src_vc));
         remove_from_order(p);
         p.state = ARRIVING;
