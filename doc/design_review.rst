@@ -25,7 +25,9 @@ specification carries the fix of every finding below.
        trip is two cycles. The one-cycle loop runs from the queue head to the
        turn buffer and back, and the flit crosses in the cycle of its grant.
      - ``+test=workload`` (``min_flits_per_kcycle`` over every output and turn
-       buffer), ``+test=turns``
+       buffer), ``+test=turns``, ``make turn-flow`` (each turn buffer's own
+       writes and reads in saturated windows, with one source and with all of
+       its sources)
    * - DR-2
      - A packet with one turn counted nine stages against a budget of eight,
        and the row for a further turn left a stage out.
@@ -352,7 +354,9 @@ gave eight more cases.
        and E-2 for the two faults it exposed). A packet can turn twice inside
        a node only when it is addressed to the node itself (turn buffers X and
        E), and that path measures the two more cycles of the row.
-     - ``+test=errors``, ``+test=latency``, ``+test=axi``
+     - ``+test=errors``, ``+test=latency``, ``+test=axi`` (routing writes
+       at random edges under random traffic, with the cycle model and a
+       scoreboard that takes each packet at a port of its window)
    * - S-7
      - The specification planned about 50,000 cells, while the frozen RTL has
        83,580 at the lowest usable ``TURN_DEPTH``.

@@ -721,9 +721,11 @@ run                  what it checks
                      and ``ej_ready`` always available, and a phase with both VCs
                      of ``rx_zm`` backlogged with 17-flit packets for ``tx_zp``.
                      Prints ``FIGURE min_flits_per_kcycle N``, the fewest flits
-                     that any output port or turn buffer moved in a 1,000-cycle
-                     window of steady traffic, which must be 1,000. Gives the
-                     activity for power.
+                     that any output port moved in a 1,000-cycle window of
+                     steady traffic, which must be 1,000. Each turn buffer is
+                     measured there at the port that carries its flow alone, and
+                     inside the design by the turn flow build (see Turn buffer
+                     flow). Gives the activity for power.
 ``latency``          uncontended packets on every path with and without a turn,
                      host to link, link to host and own node, on both VCs of
                      each link. Own-node packets of 1, 2 and 17 flits must take
@@ -763,7 +765,9 @@ run                  what it checks
                      head), a ``DATELINE`` write while two heads wait for
                      ``tx_yp`` (both leave on the new VC), and ``ENABLE``
                      cleared and set three times under random traffic with the
-                     routing registers rewritten with their own values.
+                     routing registers rewritten with their own values. Last,
+                     120 routing writes at random edges under random traffic
+                     (see Routing writes under traffic).
 ``odd_lengths``      odd-length packets alternating between VCs under backlog at
                      full rate. No loss, order kept, one flit a cycle. A lone tail
                      in a pairing register on every link VC and the host.
@@ -782,6 +786,9 @@ run                  what it checks
                      check of the flit queue reaches, order is checked, and a
                      sustained form of the pattern must keep ``tx_xp`` at 1,000
                      flits a kcycle (``FIGURE starved_lane_flits_per_kcycle``).
+                     Last, turn buffers Y, Z, W and E in turn, each fed by all
+                     its sources for an output that it alone feeds, which must
+                     carry 1,000 flits in 1,000 cycles (see Turn buffer flow).
 ==================== ============================================================
 
 Sign-off runs the testbench on the RTL and on the netlists, with mutants from
@@ -796,6 +803,108 @@ short four-state simulation checks that no control output is unknown after
 reset. Flat timing across a hierarchy does not apply, since the block is flat.
 A floorplan check holds the placed design to its utilization, keep-outs, pin
 sides, SRAM orientations, chains and routing layers.
+
+Turn buffer flow
+~~~~~~~~~~~~~~~~
+
+The sign-off bench drives and reads the ports alone, and its netlist runs have
+no turn buffer to probe. ``make turn-flow`` therefore builds the bench a second
+time with a counter bound into each turn buffer, and counts the buffer's own
+writes (a grant to any source) and reads (the consumer's pop) in the
+``workload`` and ``shared_lanes`` runs.
+
+A turn buffer is saturated in a window when at least one of its sources requests
+it in every cycle of the window and its consumer is never held back. The bench
+opens two kinds of 1,000-cycle window, each after 300 cycles of the same
+traffic:
+
+* the two permutation windows of ``workload``, saturated for all five buffers
+  at once, in which each buffer has one source;
+* one window for each of Y, Z, W and E at the end of ``shared_lanes``, in which
+  every source of that buffer sends 17-flit packets to one output that the
+  buffer alone feeds (``tx_yp``, ``tx_zm``, ``tx_wp`` and the host), so that up
+  to four flits a cycle are offered.
+
+In both, the bench keeps each source at least 20 flits deep, every link partner
+returns each credit one cycle after the flit and ``ej_ready`` is held high, and
+the buffer's output port has no other source. The counter checks the request
+condition in each cycle and fails the run when a cycle of a window had none,
+since the window is then not saturated. Each buffer must make 1,000 writes and
+1,000 reads in each of its windows, and each run prints
+``FIGURE turn_<name>_flits_per_kcycle``, the fewest of these counts over the
+run's windows. The ``shared_lanes`` run also checks at the port, in the
+sign-off bench, that each contended output carries 1,000 flits in its window.
+
+The last build and run gave these figures, the fewest writes or reads in a
+window:
+
+=========== ====================== ======================== ========= =========
+turn buffer single source          contending sources       single    contended
+=========== ====================== ======================== ========= =========
+X           host                   (host only)              1,000
+Y           ``rx_xm``, ``rx_xp``   host, X slice            1,000     1,000
+Z           ``rx_ym``, ``rx_yp``   host, X and Y slices     1,000     1,000
+W           ``rx_zm``, ``rx_zp``   host, X, Y and Z slices  1,000     1,000
+E           ``rx_wm``, ``rx_wp``   X, Y, Z and W slices     1,000     1,000
+=========== ====================== ======================== ========= =========
+
+In every contended window two or more sources requested the buffer in each of
+the 1,000 cycles.
+
+Routing writes under traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``axi`` run ends with 120 writes to ``COORD``, ``RING_SIZE`` and
+``DATELINE``, 0 to 16 cycles apart, with random byte strobes, while every port
+sends packets to random outputs. Each byte written comes from configuration A
+or from a second configuration whose fields are all below both sets of ring
+sizes, so every mixture is a legal configuration, and destinations are kept
+below both ring sizes. The bench takes each write from the AXI ports and gives
+it to the cycle model from edge ``h + 5``, so that a head loaded at ``h + 4`` is
+routed by the old value, as the interface note states. The model is compared
+at every port in every cycle as in the other runs.
+
+The scoreboard does not know a packet's port in advance. It accepts the packet
+at any port, and on any VC, that one of the register values held from its
+head's arrival to its head's exit gives. Loss and duplication are checked as
+in every run, order per input VC and output port, and the credits and counters
+once the router is idle. The run also counts the heads that the model loaded
+at the edge where a write takes effect, and at the edge after it, whose port
+that write changes, and fails when either count is zero, so that both sides of
+the edge are reached.
+
+In the last run 123 writes were applied and 65 of them changed a register. 330
+packets left by a value written after their head arrived, and 5 heads loaded
+at the edge of a write and 6 loaded at the next edge had their port changed by
+it. The ``axi`` run takes 11,667 cycles and under a second in the simulator.
+
+Bad inputs
+~~~~~~~~~~
+
+``make bench-faults`` runs each of these checks once on an input that it must
+reject, and passes when each run fails with the line named:
+
+* ``+turn_floor=1001`` asks the turn buffer counters for more than one flit a
+  cycle;
+* ``+routing_fault=arrival_only`` lets the scoreboard take only the register
+  values that stood when a head arrived;
+* ``+routing_fault=late_model`` and ``early_model`` give each routing write to
+  the cycle model one edge late or one edge early.
+
+========================== ============ ================================================
+bad input                  run          first failure in the last run
+========================== ============ ================================================
+``turn_floor=1001``        ``workload`` ``turn buffer e: 1000 writes and 1000 reads in
+                                        1000 saturated cycles, below 1001 a kcycle``
+``arrival_only``           ``axi``      ``zp: packet 1235 from ym leaves by no routing
+                                        registers of its window``
+``late_model``             ``axi``      ``model: tx_ym_valid 0, model 1``
+``early_model``            ``axi``      ``model: tx_yp_valid 0, model 1``
+========================== ============ ================================================
+
+In both model cases the first difference is a link that the model sends a
+head on and the design does not, so the edge at which a head takes its route
+is held by the model, and not only the edge of the VC.
 
 Model checks
 ~~~~~~~~~~~~
