@@ -125,6 +125,15 @@ model:
 model-broken:
 	$(MAKE) -C model -k -j2 broken
 
+# Each turn buffer's own writes and reads, from a second build of the bench that probes them, and
+# the bench's checks run once on inputs that they must reject
+.PHONY: turn-flow bench-faults
+turn-flow:
+	$(MAKE) -f tb/Makefile.bench bench-turn-flow
+
+bench-faults:
+	$(MAKE) -f tb/Makefile.bench bench-faults
+
 # Unit benches of the buffers, the switch and the configuration unit
 unit: buffers-check switch-check cfg-check
 
