@@ -451,9 +451,9 @@ guarantees:
 * The route of a packet is decided once, at the edge at which its head is
   loaded into the output register of its receive or host buffer, from the
   values that ``COORD`` and ``RING_SIZE`` hold in the cycle before that edge.
-  With ``w`` the edge at which a write takes effect (``h + 4``), a head loaded
-  at ``w`` or earlier keeps the old value and a head loaded at ``w + 1`` or
-  later takes the new one. A head that waits in the output register keeps its
+  With ``w`` the edge at which a write takes effect (``h + 4``, with ``h`` as
+  defined below), a head loaded at ``w`` or earlier keeps the old value and a
+  head loaded at ``w + 1`` or later takes the new one. A head that waits in the output register keeps its
   route across any number of writes. The output port, the turn buffers on the
   way and the ejection all follow from that route, and every flit of the
   packet follows its head.
@@ -465,16 +465,15 @@ guarantees:
 * A write with some byte strobes low changes only the bytes that it writes,
   and the two rules above apply to the merged value.
 * No flit is lost, duplicated or reordered, packets do not interleave, every
-  credit is returned and the counters stay exact. Packets from one input VC
-  to one output keep their order.
+  credit is returned and the counters stay exact.
 
 It does not guarantee that a packet whose head is loaded while the writes are
 applied reaches the port that the old or the new configuration would choose,
 because the three registers change at different edges and a head loaded
-between two writes is routed by the mixture that stands then. A head that waits at
-its buffer output across a ``DATELINE`` write can be sent on the VC of the new
-dateline, so the dateline order of a ring no longer holds and the ring may
-deadlock. A core reset clears that state.
+between two writes is routed by the mixture that stands then. A head that
+waits at its buffer output across a ``DATELINE`` write can be sent on the VC of
+the new dateline, so the dateline order of a ring no longer holds and the ring
+may deadlock. A core reset clears that state.
 
 A write is applied in the core domain, and a read samples it, within 6
 ``core_clk`` cycles of the AXI handshake. Of a write and a read to one address,
