@@ -811,7 +811,8 @@ The sign-off bench drives and reads the ports alone, and its netlist runs have
 no turn buffer to probe. ``make turn-flow`` therefore builds the bench a second
 time with a counter bound into each turn buffer, and counts the buffer's own
 writes (a grant to any source) and reads (the consumer's pop) in the
-``workload`` and ``shared_lanes`` runs.
+``workload`` and ``shared_lanes`` runs. It runs outside CI, because the second
+build doubles the time spent compiling the bench.
 
 A turn buffer is saturated in a window when at least one of its sources requests
 it in every cycle of the window and its consumer is never held back. The bench
