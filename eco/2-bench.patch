@@ -1,6 +1,20 @@
+--- a/design.json
++++ b/design.json
+@@ -69,9 +69,9 @@
+       "+test=backpressure",
+       "+test=axi",
+       "+test=odd_lengths",
+-      "+test=turns",
+       "+test=ready_reset",
+-      "+test=shared_lanes"
++      "+test=shared_lanes",
++      "+test=reserve_fairness"
+     ]
+   },
+   "spec": "doc/spec.rst",
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
-@@ -40,6 +40,7 @@
+@@ -40,6 +40,7 @@ package rtr_ref_model;
    localparam bit [31:0] ID_VALUE         = 32'h5254_0001;
    localparam bit [31:0] RING_SIZE_RESET  = 32'h0101_0101;
    localparam bit [31:0] CONTROL_ENABLE   = 32'h0000_0001;
@@ -8,7 +22,7 @@
  
    localparam bit [1:0] RESP_OKAY   = 2'b00;
    localparam bit [1:0] RESP_SLVERR = 2'b10;
-@@ -222,8 +223,8 @@
+@@ -222,8 +223,8 @@ package rtr_ref_model;
      bit [11:0] word;
      word = {addr[11:2], 2'b00};
      case (word)
@@ -19,7 +33,7 @@
        ADDR_INJ_FLITS, ADDR_EJ_FLITS, ADDR_INJ_ERRORS: return REG_RW;
        default: ;
      endcase
-@@ -821,6 +822,7 @@
+@@ -821,6 +822,7 @@ package rtr_ref_model;
    // the request.
    class turn_buffer_model;
      int sources;
@@ -27,7 +41,7 @@
      lane_t entries[$];
      int free;
      bit pop_seen;
-@@ -830,9 +832,21 @@
+@@ -830,9 +832,21 @@ package rtr_ref_model;
      bit reset;
      int grant;                          // source granted in this cycle, or -1
  
@@ -50,7 +64,7 @@
        clear();
      endfunction
  
-@@ -854,20 +868,46 @@
+@@ -854,20 +868,46 @@ package rtr_ref_model;
        return entries[0];
      endfunction
  
@@ -100,7 +114,7 @@
            return;
          end
        end
-@@ -1188,6 +1228,7 @@
+@@ -1188,6 +1228,7 @@ package rtr_ref_model;
      bit ej_ready;
      config_t cfg;
      bit enable;                         // CONTROL.ENABLE as applied in the core
@@ -108,7 +122,7 @@
  
      rx_model rx[8];
      host_model host;
-@@ -1205,9 +1246,10 @@
+@@ -1205,9 +1246,10 @@ package rtr_ref_model;
        for (int dim = 0; dim < DIMS; dim++) begin
          slices[dim] = new(dim);
          queues[dim] = new();
@@ -121,7 +135,7 @@
        eject = new();
        sync_first = 1;
        reset_sync = 1;
-@@ -1279,7 +1321,7 @@
+@@ -1279,7 +1321,7 @@ package rtr_ref_model;
            else
              request[source] = queues[slice_index].requests(turn - slice_index - 1);
          end
@@ -132,7 +146,7 @@
            if (slice_index < 0) begin
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -316,6 +316,7 @@
+@@ -378,6 +378,7 @@ module rtr_tb;
      model.ej_ready = ej_ready === 1'b1;
      model.cfg = cfg;
      model.enable = enabled;
@@ -140,7 +154,7 @@
      model.step();
    end
  
-@@ -373,6 +374,7 @@
+@@ -435,6 +436,7 @@ module rtr_tb;
        cfg = CONFIG_RESET;
        enabled = 0;
        disable_edge = cycle;
@@ -148,7 +162,7 @@
        for (int link = 0; link < 8; link++) begin
          rx_credit_sum_only[link] = 0;
          rx_undefined[link] = 0;
-@@ -394,6 +396,11 @@
+@@ -456,6 +458,11 @@ module rtr_tb;
        end
        control_write_edge = 0;
      end
@@ -160,7 +174,7 @@
    end
  
    initial begin
-@@ -539,7 +546,7 @@
+@@ -601,7 +608,7 @@ module rtr_tb;
      axi_read_expect(ADDR_COORD, 32'h0, RESP_OKAY);
      axi_read_expect(ADDR_RING_SIZE, RING_SIZE_RESET, RESP_OKAY);
      axi_read_expect(ADDR_DATELINE, 32'h0, RESP_OKAY);
@@ -169,7 +183,7 @@
      axi_read_expect(ADDR_CONTROL, 32'h0, RESP_OKAY);
      check_counters();
    endtask
-@@ -671,6 +678,7 @@
+@@ -737,6 +744,7 @@ module rtr_tb;
        "turns":        test_turns();
        "ready_reset":  test_ready_reset();
        "shared_lanes": test_shared_lanes();
@@ -177,7 +191,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
          report();
-@@ -702,6 +710,7 @@
+@@ -770,6 +778,7 @@ module rtr_tb;
      string line;
      least = 1 << 30;
      start_up(CONFIG_A);
@@ -185,7 +199,7 @@
      for (int phase = 0; phase < 2; phase++) begin
        if (phase == 0)
          flows = '{LINK_XM, LINK_YP, LINK_YM, LINK_ZP, LINK_ZM, LINK_WP, LINK_WM, HOST, LINK_XP};
-@@ -812,6 +821,7 @@
+@@ -884,6 +893,7 @@ module rtr_tb;
  
    task automatic test_latency();
      start_up(CONFIG_C);
@@ -193,7 +207,7 @@
      for (int src = 0; src < PORTS; src++)
        for (int dst = 0; dst < PORTS; dst++) begin
          if (!path_exists(src, dst))
-@@ -838,6 +848,7 @@
+@@ -910,6 +920,7 @@ module rtr_tb;
      int taken_at;
      bit [1:0] resp;
      start_up(CONFIG_B);
@@ -201,7 +215,7 @@
      all_flows(flows, ANY);
      run_traffic(300, flows, 30, MAX_LENGTH);
  
-@@ -912,6 +923,7 @@
+@@ -984,6 +995,7 @@ module rtr_tb;
        fail("bench: no head on offer at the host while ENABLE is 0");
  
      configure(CONFIG_D);
@@ -209,7 +223,7 @@
      foreach (waiting[i])
        wait_done(waiting[i], 300);
      wait_idle();
-@@ -929,6 +941,7 @@
+@@ -1001,6 +1013,7 @@ module rtr_tb;
      bit [31:0] data;
      bit [1:0] resp;
      start_up(CONFIG_C);
@@ -217,7 +231,7 @@
      all_flows(flows, ANY);
      fork
        run_traffic(900, flows, 30, MAX_LENGTH);
-@@ -950,6 +963,7 @@
+@@ -1022,6 +1035,7 @@ module rtr_tb;
          axi_read_expect(ADDR_DATELINE, CONFIG_C.dateline, RESP_OKAY);
          axi_read_expect(ADDR_STATUS, expected_status(), RESP_OKAY);
          axi_read_expect(ADDR_CONTROL, CONTROL_ENABLE, RESP_OKAY);
@@ -225,7 +239,7 @@
          axi_write_expect(ADDR_COORD, CONFIG_C.coord, 4'hF, RESP_OKAY);
        end
      join
-@@ -1345,6 +1359,7 @@
+@@ -1417,6 +1431,7 @@ module rtr_tb;
        end
      join
      ej_ready_percent = 100;
@@ -233,7 +247,7 @@
      finish_run();
    endtask
  
-@@ -1430,7 +1445,7 @@
+@@ -1502,7 +1517,7 @@ module rtr_tb;
      axi_write_expect(ADDR_INJ_RESERVE, 32'h1, 4'hF, RESP_OKAY);
      axi_read_expect(ADDR_ID, ID_VALUE, RESP_OKAY);
      axi_read_expect(ADDR_STATUS, expected_status(), RESP_OKAY);
@@ -242,7 +256,7 @@
      foreach (unmapped[i]) begin
        axi_read_expect(unmapped[i], 32'h0, expected_resp(unmapped[i], 0));
        axi_write_expect(unmapped[i], $urandom, 4'hF, expected_resp(unmapped[i], 0));
-@@ -1539,6 +1554,7 @@
+@@ -1612,6 +1627,7 @@ module rtr_tb;
      configure(CONFIG_A);
      run_traffic(300, flows, 30, MAX_LENGTH);
      directed_routing_writes();
@@ -250,7 +264,7 @@
      finish_run();
    endtask
  
-@@ -1863,6 +1879,12 @@
+@@ -1974,6 +1990,12 @@ module rtr_tb;
    // has its own turn buffer and output. After the first two packets of a
    // flow its flits must leave on consecutive cycles.
    task automatic test_turns();
@@ -263,7 +277,7 @@
      int groups[5][PORTS];
      packet sent[$];
      int cycles[$];
-@@ -1872,7 +1894,6 @@
+@@ -1983,7 +2005,6 @@ module rtr_tb;
      groups[2] = '{LINK_WP, IDLE, HOST, IDLE, IDLE, IDLE, IDLE, IDLE, LINK_ZP};
      groups[3] = '{HOST, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, LINK_WM};
      groups[4] = '{IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, IDLE, HOST};
@@ -271,7 +285,7 @@
      for (int group = 0; group < 5; group++) begin
        sent.delete();
        for (int src = 0; src < PORTS; src++)
-@@ -1900,7 +1921,6 @@
+@@ -2011,7 +2032,6 @@ module rtr_tb;
                           port_name(groups[group][src]), cycles[gap_at] - cycles[gap_at - 1] - 1, gap_at));
        end
      end
@@ -279,7 +293,7 @@
    endtask
  
    // READY PORTS IN RESET
-@@ -1937,6 +1957,9 @@
+@@ -2048,6 +2068,9 @@ module rtr_tb;
        wait_idle();
        configure(CONFIG_A);
      end
@@ -289,7 +303,7 @@
  
      for (int channel = 0; channel < 3; channel++)
        for (int offset = 0; offset < 2; offset++) begin
-@@ -1956,9 +1979,11 @@
+@@ -2067,10 +2090,12 @@ module rtr_tb;
            fail($sformatf("COORD after cfg reset: %h response %b", data, resp));
          axi_write_expect(ADDR_DATELINE, cfg.dateline, 4'hF, RESP_OKAY);
        end
@@ -298,12 +312,13 @@
    endtask
  
    `include "rtr_tb_directed.svh"
+   `include "rtr_tb_tied_read.svh"
 +  `include "rtr_tb_reserve.svh"
  
  endmodule
 --- a/tb/rtr_tb_axi.sv
 +++ b/tb/rtr_tb_axi.sv
-@@ -103,6 +103,10 @@
+@@ -103,6 +103,10 @@ module rtr_tb_axi (
            control_write_edge = cycle;
            control_write_value = current.data[0];
          end
@@ -316,7 +331,7 @@
          ar_left = 0;
 --- a/tb/rtr_tb_env.sv
 +++ b/tb/rtr_tb_env.sv
-@@ -76,6 +76,12 @@
+@@ -78,6 +78,12 @@ package rtr_tb_env;
    int control_write_edge = 0;
    bit control_write_value = 0;
  
@@ -329,7 +344,7 @@
    // LINK PARTNER KNOBS
    bit rx_up_request[8] = '{default: 0};
    bit tx_up_request[8] = '{default: 0};
---- a/tb/rtr_tb_reserve.svh
+--- /dev/null
 +++ b/tb/rtr_tb_reserve.svh
 @@ -0,0 +1,454 @@
 +  // INJECTION RESERVE
@@ -786,17 +801,3 @@
 +    reserve_under_traffic();
 +    finish_run();
 +  endtask
---- a/design.json
-+++ b/design.json
-@@ -68,9 +68,9 @@
-       "+test=backpressure",
-       "+test=axi",
-       "+test=odd_lengths",
--      "+test=turns",
-       "+test=ready_reset",
--      "+test=shared_lanes"
-+      "+test=shared_lanes",
-+      "+test=reserve_fairness"
-     ]
-   },
-   "spec": "doc/spec.rst",
