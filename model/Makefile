@@ -1,6 +1,6 @@
 SHELL   := /bin/bash
 BUILD   ?= ../build/model
-THREADS ?= 2
+THREADS ?= 4
 MODELS  := link_credit turn_loop
 
 # A model that runs past five minutes has to be cut down.

@@ -5,13 +5,14 @@
 -- runs the same protocol, and forwarding needs a second hop.
 const
   NODES      : 3;
-  ENTRIES    : 2;       -- receive buffer entries a VC
+  ENTRIES    : 3;       -- largest receive buffer a VC, see the start state
   MAX_LENGTH : 2;
   PACKETS    : 3;
   WIRE_DEPTH : 1;       -- flits in flight on one link
   DATELINE   : 0;       -- link 0 (node 0 to node 1) crosses the dateline
   FAULTS     : 2;       -- link failures and node resets in one run
-  RUNS       : 3;       -- see the start state
+  WRONG      : 2;       -- body flits sent on the wrong VC in one run
+  RUNS       : 5;       -- see the start state
 
 type
   Node    : 0..NODES-1;
@@ -23,11 +24,13 @@ type
   Hops    : 1..2;
   Input   : 0..2;       -- lane VC0, lane VC1, injection
   Flits   : 0..MAX_LENGTH;
+  Debt    : 0..ENTRIES;
 
   Flit : record
     packet : Packet;
     seq    : Seq;
     filler : boolean;
+    wrong  : boolean;   -- held on its head's VC after arriving on the other
   end;
 
   WireFlit : record
@@ -50,7 +53,8 @@ type
     source  : Node;
     target  : Node;
     length  : Length;
-    damaged : boolean;  -- lost flits to a link failure or a reset
+    damaged : boolean;  -- lost flits to a link failure, a reset or a refusal
+    refused : boolean;  -- head refused by a receiver in debt
     ejected : Flits;
     filled  : boolean;  -- a filler has been ejected
   end;
@@ -107,6 +111,7 @@ var
   frame   : array [Node] of Frame;
   filling : array [Node] of boolean;
   live    : array [Node] of boolean;  -- free entries advertised since rx_up rose
+  debt    : array [Node] of array [Vc] of Debt;  -- owed credits below zero
 
   -- SENDER OF LINK j, AT NODE j
   credit  : array [Node] of array [Vc] of Count;
@@ -116,9 +121,12 @@ var
   -- HOST PORTS AND BUDGETS
   injection    : array [Node] of Injection;
   ejection     : array [Node] of Ejection;
+  entries      : 2..ENTRIES;  -- receive buffer entries a VC in this run
   packet_limit : 1..PACKETS;
   fault_limit  : 0..FAULTS;
   faults       : 0..FAULTS;
+  wrong_limit  : 0..WRONG;
+  wrong_sent   : 0..WRONG;
   draining     : boolean;
 
 -- FUNCTIONS
@@ -176,8 +184,18 @@ end;
 procedure give_credit(j : Node; vc : Vc; amount : Count);
 begin
   if link_ok[j] & tx_up[j] then
-    assert credit[j][vc] + amount <= ENTRIES "credit beyond buffer size";
+    assert credit[j][vc] + amount <= entries "credit beyond buffer size";
     credit[j][vc] := credit[j][vc] + amount;
+  end;
+end;
+
+-- A credit owed on a VC in debt pays one back and does not leave.
+procedure return_credit(j : Node; vc : Vc);
+begin
+  if debt[j][vc] > 0 then
+    debt[j][vc] := debt[j][vc] - 1;
+  else
+    give_credit(j, vc, 1);
   end;
 end;
 
@@ -185,13 +203,13 @@ procedure advertise(j : Node);
 begin
   live[j] := true;
   for vc : Vc do
-    give_credit(j, vc, ENTRIES - lane[j][vc].count);
+    give_credit(j, vc, entries - lane[j][vc].count);
   end;
 end;
 
 procedure lane_push(j : Node; vc : Vc; f : Flit);
 begin
-  assert lane[j][vc].count < ENTRIES "receive buffer overflow";
+  assert lane[j][vc].count < entries "receive buffer overflow";
   lane[j][vc].entry[lane[j][vc].count] := f;
   lane[j][vc].count := lane[j][vc].count + 1;
 end;
@@ -206,7 +224,7 @@ begin
   undefine lane[j][vc].entry[ENTRIES - 1];
   lane[j][vc].count := lane[j][vc].count - 1;
   if live[j] then
-    give_credit(j, vc, 1);
+    return_credit(j, vc);
   end;
 end;
 
@@ -254,9 +272,14 @@ begin
   end;
 end;
 
+-- Closing the link sets the owed credits to the free entries, which clears
+-- any debt, because the sender's counters are zero when it opens again.
 procedure receiver_down(j : Node);
 begin
   live[j] := false;
+  for vc : Vc do
+    debt[j][vc] := 0;
+  end;
   if frame[j].active then
     damage(frame[j].packet);
     filling[j] := true;
@@ -291,11 +314,25 @@ begin
   return c;
 end;
 
+function wrong_held(j : Node; vc : Vc) : 0..ENTRIES;
+var c : 0..ENTRIES;
+begin
+  c := 0;
+  for k := 0 to ENTRIES - 1 do
+    if k < lane[j][vc].count then
+      if lane[j][vc].entry[k].wrong then
+        c := c + 1;
+      end;
+    end;
+  end;
+  return c;
+end;
+
 function credits_bounded() : boolean;
 begin
   for j : Node do
     for vc : Vc do
-      if link_sum(j, vc) > ENTRIES then
+      if link_sum(j, vc) > entries + debt[j][vc] then
         return false;
       end;
     end;
@@ -308,7 +345,7 @@ begin
   for j : Node do
     if link_ok[j] & tx_up[j] & live[j] then
       for vc : Vc do
-        if link_sum(j, vc) != ENTRIES then
+        if link_sum(j, vc) != entries + debt[j][vc] then
           return false;
         end;
       end;
@@ -442,7 +479,7 @@ begin
       return false;
     end;
     for vc : Vc do
-      if credit[j][vc] != ENTRIES then return false; end;
+      if credit[j][vc] != entries | debt[j][vc] != 0 then return false; end;
     end;
   end;
   return true;
@@ -450,14 +487,43 @@ end;
 
 -- START
 
--- Each fault multiplies the state count by ten or more, so packets in
--- flight are traded against faults: three packets without faults, two
--- packets with one fault, and one packet with two faults.
+-- Each fault multiplies the state count by about ten and each wrong-VC flit
+-- by about five, so packets in flight are traded against both. A fault and a
+-- wrong-VC flit meet only in the run with one packet, because two packets
+-- with both take too many states for the time limit. Only the run with three
+-- entries a VC can take a head while its VC is in debt, since with two
+-- entries and packets of two flits a VC in debt always holds more than
+-- entries - MAX_LENGTH flits.
 ruleset run : 0..RUNS-1 do
 startstate "all links up and idle"
 begin
-  packet_limit := PACKETS - run;
-  fault_limit := run;
+  if run = 0 then
+    entries := 2;
+    packet_limit := 3;
+    fault_limit := 0;
+    wrong_limit := 1;
+  elsif run = 1 then
+    entries := 3;
+    packet_limit := 2;
+    fault_limit := 0;
+    wrong_limit := 2;
+  elsif run = 2 then
+    entries := 2;
+    packet_limit := 2;
+    fault_limit := 1;
+    wrong_limit := 0;
+  elsif run = 3 then
+    entries := 2;
+    packet_limit := 1;
+    fault_limit := 1;
+    wrong_limit := 1;
+  else
+    entries := 2;
+    packet_limit := 1;
+    fault_limit := 2;
+    wrong_limit := 0;
+  end;
+  wrong_sent := 0;
   for p : Packet do
     undefine packet[p];
     packet[p].live := false;
@@ -484,7 +550,8 @@ begin
     for vc : Vc do
       undefine lane[j][vc].entry;
       lane[j][vc].count := 0;
-      credit[j][vc] := ENTRIES;
+      credit[j][vc] := entries;
+      debt[j][vc] := 0;
       undefine discard[j][vc];
       discard[j][vc].active := false;
     end;
@@ -509,6 +576,7 @@ ruleset n : Node; hops : Hops; len : Length; p : Packet do
     packet[p].target := target;
     packet[p].length := len;
     packet[p].damaged := false;
+    packet[p].refused := false;
     packet[p].ejected := 0;
     packet[p].filled := false;
     for q : Packet do
@@ -573,9 +641,12 @@ end;
 
 -- SENDER
 
-ruleset n : Node; input : Input do
+-- A faulty sender may put a body flit on the other VC, and it then takes
+-- the credit of that VC.
+ruleset n : Node; input : Input; wrong : boolean do
   rule "send"
     tx_up[n] & wire[n].count < WIRE_DEPTH
+    & (wrong -> lock[n].active & wrong_sent < wrong_limit & credit[n][1 - lock[n].vc] > 0)
     & (input = 2 -> injection[n].active)
     & (input != 2 -> lane[previous_node(n)][input].count > 0
                      & !discard[n][input].active
@@ -590,8 +661,10 @@ ruleset n : Node; input : Input do
       f.packet := injection[n].packet;
       f.seq := injection[n].next;
       f.filler := false;
+      f.wrong := false;
     else
       f := lane[previous_node(n)][input].entry[0];
+      f.wrong := false;
     end;
 
     -- cut-through allocation at a head
@@ -605,6 +678,10 @@ ruleset n : Node; input : Input do
       lock[n].packet := f.packet;
     end;
     vc := lock[n].vc;
+    if wrong then
+      vc := 1 - vc;
+      wrong_sent := wrong_sent + 1;
+    end;
 
     assert credit[n][vc] > 0 "flit sent without a credit";
     credit[n][vc] := credit[n][vc] - 1;
@@ -655,6 +732,8 @@ ruleset j : Node do
     wire[j].count > 0
   ==>
   var w : WireFlit;
+  var vc : Vc;
+  var f : Flit;
   begin
     w := wire[j].entry[0];
     for k : 0..WIRE_DEPTH - 1 do
@@ -664,26 +743,50 @@ ruleset j : Node do
     end;
     undefine wire[j].entry[WIRE_DEPTH - 1];
     wire[j].count := wire[j].count - 1;
+    f := w.flit;
+    vc := w.vc;
 
     assert live[j] "flit before the free entries were advertised";
     if frame[j].active then
-      assert w.flit.packet = frame[j].packet & w.flit.seq = frame[j].next
-             & w.vc = frame[j].vc "unexpected flit inside a packet";
+      assert f.packet = frame[j].packet & f.seq = frame[j].next
+             "unexpected flit inside a packet";
+
+      -- A body flit on the other VC is kept with its head. Its credit goes
+      -- back at once on the VC that the sender charged, and the head's VC
+      -- owes one credit less, so the entry is paid back when one frees.
+      if vc != frame[j].vc then
+        return_credit(j, vc);
+        vc := frame[j].vc;
+        debt[j][vc] := debt[j][vc] + 1;
+        f.wrong := true;
+      end;
+    elsif f.seq != 0 then
+      -- headless flit, the rest of a refused packet
+      assert packet[f.packet].refused "body flit without a head";
+      return_credit(j, vc);
+      return;
+    elsif debt[j][vc] > 0 & lane[j][vc].count > entries - MAX_LENGTH then
+      -- While the VC is in debt the sender may hold credits for entries
+      -- that are not free, so a head is taken only with room for a longest
+      -- packet.
+      damage(f.packet);
+      packet[f.packet].refused := true;
+      return_credit(j, vc);
+      return;
     else
-      assert w.flit.seq = 0 "body flit without a head";
       frame[j].active := true;
-      frame[j].packet := w.flit.packet;
-      frame[j].vc := w.vc;
+      frame[j].packet := f.packet;
+      frame[j].vc := vc;
     end;
-    if w.flit.seq = last_seq(w.flit.packet) then
+    if f.seq = last_seq(f.packet) then
       undefine frame[j];
       frame[j].active := false;
     else
-      frame[j].next := w.flit.seq + 1;
+      frame[j].next := f.seq + 1;
     end;
 
-    assert lane[j][w.vc].count < ENTRIES "flit overran its credits";
-    lane_push(j, w.vc, w.flit);
+    assert lane[j][vc].count < entries "flit overran its credits";
+    lane_push(j, vc, f);
   end;
 end;
 
@@ -698,7 +801,8 @@ ruleset j : Node do
     f.packet := frame[j].packet;
     f.seq := frame[j].next;
     f.filler := true;
-    assert lane[j][frame[j].vc].count < ENTRIES "no room for a filler";
+    f.wrong := false;
+    assert lane[j][frame[j].vc].count < entries "no room for a filler";
     lane_push(j, frame[j].vc, f);
     if f.seq = last_seq(f.packet) then
       undefine frame[j];
@@ -787,6 +891,9 @@ ruleset n : Node do
     frame[j].active := false;
     filling[j] := false;
     live[j] := false;
+    for vc : Vc do
+      debt[j][vc] := 0;
+    end;
     rx_up[j] := false;
     link_fail(j);
 
@@ -848,11 +955,22 @@ end;
 
 -- PROPERTIES
 
-invariant "credits never exceed free entries"
+invariant "credits exceed free entries only by the debt"
   credits_bounded();
 
 invariant "no credit is lost while a link is up"
   credits_exact();
+
+invariant "debt is covered by wrong flits held"
+  forall j : Node do forall vc : Vc do
+    debt[j][vc] <= wrong_held(j, vc)
+  end end;
+
+invariant "credits exact once no wrong flit is held"
+  forall j : Node do forall vc : Vc do
+    link_ok[j] & tx_up[j] & live[j] & wrong_held(j, vc) = 0
+    -> link_sum(j, vc) = entries
+  end end;
 
 invariant "intact packets keep every flit"
   intact_packets_whole();
@@ -864,3 +982,34 @@ invariant "credits are zero while tx_up is low"
 
 liveness "every packet is delivered or accounted once faults stop"
   draining & quiet();
+
+-- COVERAGE
+
+-- Each cover must be reached, or the run fails, so the rules for wrong-VC
+-- flits cannot pass by never firing.
+cover "a VC is in debt"
+  exists j : Node do exists vc : Vc do debt[j][vc] > 0 end end;
+
+cover "a head is taken while its VC is in debt"
+  exists j : Node do
+    frame[j].active & frame[j].next = 1 & debt[j][frame[j].vc] > 0
+  end;
+
+cover "a VC owes two entries"
+  exists j : Node do exists vc : Vc do debt[j][vc] = 2 end end;
+
+cover "the sender holds credits for entries that are not free"
+  exists j : Node do exists vc : Vc do
+    link_ok[j] & credit[j][vc] > entries - lane[j][vc].count
+  end end;
+
+cover "the rest of a refused packet arrives headless"
+  exists j : Node do
+    wire[j].count > 0 & wire[j].entry[0].flit.seq > 0
+    & packet[wire[j].entry[0].flit.packet].refused
+  end;
+
+cover "a wrong flit is held while its link is down"
+  exists j : Node do exists vc : Vc do
+    !live[j] & wrong_held(j, vc) > 0
+  end end;
