@@ -802,18 +802,21 @@ Model checks
 
 The link credit protocol and the turn-buffer loop are model-checked in Murphi
 (``model/``) at the smallest size at which requests collide. ``make model`` runs
-both outside CI, in under five minutes each on two threads.
+both outside CI on four threads, and each must finish within five minutes. The
+figures below are from ``make model`` at this revision.
 
 =================== ========== ======= ====== ============================================
 model               states     time    result scope
 =================== ========== ======= ====== ============================================
-``link_credit.m``   839,053    114 s   pass   three routers on one ring, plus direction,
-                                              two dateline VCs of two entries, packets of
-                                              one and two flits over one or two hops,
-                                              cut-through allocation, fillers, sender
-                                              discard, link failure with separate
-                                              ``tx_up`` and ``rx_up`` edges, router reset
-``turn_loop.m``     1,270,237  146 s   pass   one turn buffer of depth 3 or 4, with and
+``link_credit.m``   1,361,075  203 s   pass   three routers on one ring, plus direction,
+                                              two dateline VCs of two entries (three in
+                                              one run), packets of one and two flits over
+                                              one or two hops, cut-through allocation,
+                                              fillers, sender discard, link failure with
+                                              separate ``tx_up`` and ``rx_up`` edges,
+                                              router reset, body flits sent on the wrong
+                                              VC with the receiver's debt and refusal
+``turn_loop.m``     1,270,237  80 s    pass   one turn buffer of depth 3 or 4, with and
                                               without the reserve and its fairness hold,
                                               the injection source and two two-entry turn
                                               queues, a consumer that stalls at random,
@@ -823,10 +826,11 @@ model               states     time    result scope
 =================== ========== ======= ====== ============================================
 
 The link model checks that credits, flits in flight, occupied entries and
-pending fillers never exceed a buffer, that credits are exact while a link is
-up, that every flit of an undamaged packet is delivered once and in order, and
-that after the faults stop every packet is delivered or counted as discarded
-and every counter returns to full. The turn model checks the buffer, the free
+pending fillers of a VC never exceed its buffer by more than its debt (see
+below), that they equal the buffer plus the debt while a link is up, that every
+flit of an undamaged packet is delivered once and in order, and that after the
+faults stop every packet is delivered or counted as discarded and every counter
+returns to full. The turn model checks the buffer, the free
 count and the queues for overflow and underflow, packet interleaving, loss and
 order, a bounded wait for each network source, and that a consumer that never
 stalls sees no missed cycle. For the ECO it also checks that an injected head
@@ -837,10 +841,76 @@ held, and that no injected flit takes the reserved entry. The checker's stuck
 detection finds no state without a successor. Together with the bounds, a
 waiting source is therefore served whenever the consumer pops.
 
-Both pass, and each of eleven broken variants (no credit check, advertising
-before the fillers are in, no dateline switch, no sender discard, no fillers, a
-grant without the free check, a grant hiding a late pop, no packet lock, fixed
-priority, a pop counted in its own cycle) is caught. The results that the
+Body flits on the wrong VC
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The link model also contains the receive rule for a body flit whose VC bit
+differs from its head's (review row E-1). A faulty sender may put any body flit on the
+other VC, and it then spends a credit of that VC, as a real sender does. It
+still spends only credits that it holds. The receiver then works as follows:
+
+* The flit is kept on its head's VC. Its credit is returned at once on the VC
+  that it named, and the owed count of the head's VC goes down by one.
+* Credits return at once in the model, so the owed count is never above zero
+  there, and the model keeps only the part below zero as the debt of the VC.
+  While a VC is in debt no credit leaves on it, and each entry freed on it, and
+  each headless flit or refused head that names it, pays one back.
+* A head that arrives for a VC in debt is refused when the VC holds more than
+  ``entries - MAX_LENGTH`` flits (47 of 64 in the design). The head takes no
+  entry and its credit is returned at once. The rest of its packet then arrives
+  headless and is dropped, with its credits returned. A refused packet is marked
+  damaged, so it is accounted like a packet cut by a fault and must be retired
+  once its flits are gone.
+* ``rx_up`` falling and a router reset clear the debt.
+
+Each wrong-VC flit multiplies the states by about five and each fault by ten or
+more, so the model trades packets, faults and wrong-VC flits in five runs:
+
+=== ========= ======= ====== ===============
+run entries   packets faults wrong-VC flits
+=== ========= ======= ====== ===============
+0   2         3       0      1
+1   3         2       0      2
+2   2         2       1      0
+3   2         1       1      1
+4   2         1       2      0
+=== ========= ======= ====== ===============
+
+With two entries and packets of at most two flits the refusal threshold is 0,
+and a VC in debt always holds its wrong flit, so every head in debt is refused.
+Run 1 has three entries a VC and a threshold of 1, so a head is also taken in
+debt there, as it is in the design with 47 flits or fewer held. The properties
+of this part are:
+
+* For every VC of a link that is up, the sender's counter, the flits in flight,
+  the flits held and the pending fillers add up to the buffer plus the debt. In
+  the design, the sender's counter, the credits in flight, the owed count, the
+  flits in flight and the flits held, fillers included, add up to 64, with the
+  owed count negative in debt.
+* The debt of a VC never exceeds the wrong-VC flits that it holds. The credits
+  of a VC are therefore exact whenever it holds none, which is checked as an
+  invariant of its own, with no link down and up.
+* A flit never finds its VC full (``flit overran its credits``), and a sender's
+  counter never exceeds the buffer.
+* Every packet that a receiver takes leaves whole, fillers included. Refused
+  packets are retired like damaged ones, and the liveness property still
+  holds.
+
+Six covers must each be reached, because the checker reports a cover that is
+never reached as an error. In the run above they were reached in these numbers
+of states: a VC in debt (79,256), a head taken in debt (584), a debt of two
+(78), a sender holding credits for entries that are not free (67,106), the rest
+of a refused packet arriving headless (35,492), and a wrong-VC flit held while
+its link is down (462).
+
+Results
+^^^^^^^
+
+Both models pass with no counterexample, and each of eleven broken variants
+from the first version of the models (no credit check, advertising before the
+fillers are in, no dateline switch, no sender discard, no fillers, a grant
+without the free check, a grant hiding a late pop, no packet lock, fixed
+priority, a pop counted in its own cycle) was caught. The results that the
 design rests on are:
 
 * With a consumer that never stalls, the free count never falls below
@@ -862,13 +932,36 @@ design rests on are:
   with consumer stalls). With the fairness hold of the ECO every source waits
   for at most two packets at three sources, and a hold of three cycles with a
   pop is reached, so that bound is exact.
+* After wrong-VC body flits the sender holds one credit too many on the head's
+  VC for each credit of debt, and the right number on the other VC. The
+  counters are exact again once the wrong-VC flits have left, without a link
+  down and up. With the refusal no overrun is reachable.
+* Without the refusal, the shortest overrun takes three flits. Node 0 sends a
+  two-flit packet to node 1 on VC1 (the dateline link) with its body on VC0,
+  which fills VC1 of the receiver and leaves the sender one VC1 credit. A
+  one-flit packet then spends that credit on VC1 and finds it full. With the
+  fix this head is refused, so the sequence is the bench case for the rule.
 
 The models leave out the minus direction and shortest-path routing, real buffer
 sizes and 17-flit packets, the SRAM schedule and bypass, credit messages in
 flight (credits return at once, which adds no behaviour as long as the link
 layer drops credits in flight on a failure), resets that last several cycles,
-faulty senders, ``ENABLE`` (which only delays credits), register writes under
-traffic other than ``INJ_RESERVE``, four-source turn buffers and depths 5 and 6.
+``ENABLE`` (which only delays credits), register writes under traffic other
+than ``INJ_RESERVE``, four-source turn buffers and depths 5 and 6.
+
+Of the faulty senders the link model has only wrong-VC body flits, at most one
+or two in a run. It leaves out senders that overrun their credits, bad-length
+heads and a head bit inside a packet, which the ``errors`` run of the bench
+covers. Because credits return at once, every wrong-VC flit puts its VC in
+debt in the model. In the design a wrong-VC flit can lower owed credits that
+have not yet left, and the VC then stays out of debt and takes the next head.
+Such a head has room by the sender's cut-through check, as every head without
+debt does in the model, but the model does not check that case itself. A fault
+and a wrong-VC flit meet only in run 3, with one packet, so a refusal across a
+link failure is not checked. Two packets with one fault and one wrong-VC flit
+came to 2,058,141 states in 79 s in a trial run before the liveness check,
+which would not fit in five minutes with the other runs.
+
 The turn model has one turn buffer and one injection register, so it leaves out
 the host buffer behind that register and the other turn buffers that share it.
 It writes ``INJ_RESERVE`` only at depth 4 with the second slice idle, which is
@@ -876,42 +969,65 @@ turn buffer Y, to stay within five minutes, and a write acts between two
 cycles without the AXI path and its edges. The bound of three packets at turn
 buffer W therefore rests on the argument in the ECO section and on the turn
 buffer W case of the ``reserve_fairness`` run. Liveness is checked in the link
-model only, and the turn model bounds waits with counters instead. The link layer must deliver no flit or credit from before
-a failure once either end's ``up`` has risen again, lower ``up`` at both ends
-before either sees it rise, and raise the sender's ``tx_up`` no later than the
-receiver's ``rx_up``.
+model only, and the turn model bounds waits with counters instead. The link
+layer must deliver no flit or credit from before a failure once either end's
+``up`` has risen again, lower ``up`` at both ends before either sees it rise,
+and raise the sender's ``tx_up`` no later than the receiver's ``rx_up``.
 
-No model run gave a counterexample. The broken variants give six bench
-scenarios, listed with the bench runs that hold them in section Bench runs of
-the ECO.
+Broken variants
+^^^^^^^^^^^^^^^
 
-The broken variants of the ECO's rule are patches in ``tests/cases`` that
-``make model-broken`` applies to a copy of the turn model. Each run explores the
-whole space without traces and passes only when the check named in its patch
-fails. The six runs took 7 minutes with two at a time on two threads each.
+The broken variants are patches in ``tests/cases`` that ``make model-broken``
+applies to a copy of a model. Each run explores the whole space without traces
+and passes only when the check named in its patch fails. The variants of the
+ECO's rule give six bench scenarios, listed with the bench runs that hold them
+in section Bench runs of the ECO. The eleven runs took 12 minutes one at a time
+on four threads. ``make model-broken`` itself runs two at a time, which was
+not timed.
 
-======================== ====================================== ===================
-variant                  check that fails                       error states
-======================== ====================================== ===================
-no fairness hold (the    injection waits for at most two        156,412
-rule before the ECO)     packets
-hold only while the      injection waits for at most two        43,928
-pointer is at injection  packets
-hold also inside a       network packet held inside the packet  130,124
-packet
-injection grant gated    injected flit took the reserved entry  466,979
-by a registered copy of
-the free check
-hold released one cycle  a hold lasts at most three cycles      6,024
-late                     with a pop
-hold until the buffer    hold left the consumer without a flit  7,056
-drains
-======================== ====================================== ===================
+=========================================== ====================================== ============
+variant                                     check that fails                       error states
+=========================================== ====================================== ============
+no fairness hold (the rule before the ECO)  injection waits for at most two        156,412
+                                            packets
+hold only while the pointer is at injection injection waits for at most two        43,928
+                                            packets
+hold also inside a packet                   network packet held inside the packet  130,124
+injection grant on a registered free check  injected flit took the reserved entry  466,979
+hold released one cycle late                a hold lasts at most three cycles with 6,024
+                                            a pop
+hold until the buffer drains                hold left the consumer without a flit  7,056
+=========================================== ====================================== ============
 
 Most variants trip other checks as well, and four of them also report stuck
 states, which were not analysed further because the variants are wrong by
 construction. Each of these counterexamples is a case of the ECO's bench runs
 (see Bench runs of the ECO).
+
+The five variants of the wrong-VC rule break the link model:
+
+========================================== ====================================== ============
+variant                                    check that fails                       error states
+========================================== ====================================== ============
+rule of revision 1.0 (no debt, no refusal) credits exceed free entries only by    52,422
+                                           the debt
+no refusal of heads in debt                flit overran its credits               7,084
+moved credit returned on the head's VC     credit beyond buffer size              26,584
+a credit leaves on a VC in debt            credits exceed free entries only by    45,120
+                                           the debt
+debt kept when ``rx_up`` falls             no credit is lost while a link is up   192
+========================================== ====================================== ============
+
+The rule of revision 1.0 trips the credit bound as soon as the wrong-VC flit
+is stored, which stops the search on that path before the overrun. With the
+bound and the other credit invariants taken out of a copy, the checker finds
+the sender's counter at three for two entries (``credit beyond buffer size``),
+the 65 credits for 64 entries of review row E-1. The overrun itself is shown
+by the variant without refusal. The variants that move the credit to the
+head's VC or let a credit leave in debt also leave the sender short of credits
+on a VC, which the checker reports as stuck states (479 and 127). The variant
+that keeps the debt over a link failure also breaks the debt bound (240 error
+states).
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
