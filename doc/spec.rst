@@ -808,7 +808,7 @@ figures below are from ``make model`` at this revision.
 =================== ========== ======= ====== ============================================
 model               states     time    result scope
 =================== ========== ======= ====== ============================================
-``link_credit.m``   1,361,075  203 s   pass   three routers on one ring, plus direction,
+``link_credit.m``   1,373,111  220 s   pass   three routers on one ring, plus direction,
                                               two dateline VCs of two entries (three in
                                               one run), packets of one and two flits over
                                               one or two hops, cut-through allocation,
@@ -855,9 +855,8 @@ still spends only credits that it holds. The receiver then works as follows:
   there, and the model keeps only the part below zero as the debt of the VC.
   While a VC is in debt no credit leaves on it, and each entry freed on it, and
   each headless flit or refused head that names it, pays one back.
-* A head that arrives for a VC in debt is refused when the VC holds more than
-  ``entries - MAX_LENGTH`` flits (47 of 64 in the design). The head takes no
-  entry and its credit is returned at once. The rest of its packet then arrives
+* A head that arrives while either VC of its link is in debt is refused. The
+  head takes no entry and its credit is returned at once. The rest of its packet then arrives
   headless and is dropped, with its credits returned. A refused packet is marked
   damaged, so it is accounted like a packet cut by a fault and must be retired
   once its flits are gone.
@@ -876,11 +875,10 @@ run entries   packets faults wrong-VC flits
 4   2         1       2      0
 === ========= ======= ====== ===============
 
-With two entries and packets of at most two flits the refusal threshold is 0,
-and a VC in debt always holds its wrong flit, so every head in debt is refused.
-Run 1 has three entries a VC and a threshold of 1, so a head is also taken in
-debt there, as it is in the design with 47 flits or fewer held. The properties
-of this part are:
+A packet has at most one body flit in the model and no head is taken on a link
+in debt, so a debt never exceeds one entry there. Debts of several entries,
+from several wrong-VC flits in one packet, are left to the ``errors`` run of the
+bench. The properties of this part are:
 
 * For every VC of a link that is up, the sender's counter, the flits in flight,
   the flits held and the pending fillers add up to the buffer plus the debt. In
@@ -896,12 +894,11 @@ of this part are:
   packets are retired like damaged ones, and the liveness property still
   holds.
 
-Six covers must each be reached, because the checker reports a cover that is
+Four covers must each be reached, because the checker reports a cover that is
 never reached as an error. In the run above they were reached in these numbers
-of states: a VC in debt (79,256), a head taken in debt (584), a debt of two
-(78), a sender holding credits for entries that are not free (67,106), the rest
-of a refused packet arriving headless (35,492), and a wrong-VC flit held while
-its link is down (462).
+of states: a VC in debt (77,496), a sender holding credits for entries that are
+not free (65,482), the rest of a refused packet arriving headless (39,768), and
+a wrong-VC flit held while its link is down (462).
 
 Results
 ^^^^^^^
@@ -1013,7 +1010,7 @@ rule of revision 1.0 (no debt, no refusal) credits exceed free entries only by  
                                            the debt
 no refusal of heads in debt                flit overran its credits               7,084
 moved credit returned on the head's VC     credit beyond buffer size              26,584
-a credit leaves on a VC in debt            credits exceed free entries only by    45,120
+a credit leaves on a VC in debt            credits exceed free entries only by    44,876
                                            the debt
 debt kept when ``rx_up`` falls             no credit is lost while a link is up   192
 ========================================== ====================================== ============
@@ -1025,7 +1022,7 @@ the sender's counter at three for two entries (``credit beyond buffer size``),
 the 65 credits for 64 entries of review row E-1. The overrun itself is shown
 by the variant without refusal. The variants that move the credit to the
 head's VC or let a credit leave in debt also leave the sender short of credits
-on a VC, which the checker reports as stuck states (479 and 127). The variant
+on a VC, which the checker reports as stuck states (479 and 115). The variant
 that keeps the debt over a link failure also breaks the debt bound (240 error
 states).
 

@@ -490,10 +490,9 @@ end;
 -- Each fault multiplies the state count by about ten and each wrong-VC flit
 -- by about five, so packets in flight are traded against both. A fault and a
 -- wrong-VC flit meet only in the run with one packet, because two packets
--- with both take too many states for the time limit. Only the run with three
--- entries a VC can take a head while its VC is in debt, since with two
--- entries and packets of two flits a VC in debt always holds more than
--- entries - MAX_LENGTH flits.
+-- with both take too many states for the time limit. A packet has at most one
+-- body flit here and no head is taken on a VC in debt, so a debt never
+-- exceeds one entry in the model.
 ruleset run : 0..RUNS-1 do
 startstate "all links up and idle"
 begin
@@ -765,10 +764,9 @@ ruleset j : Node do
       assert packet[f.packet].refused "body flit without a head";
       return_credit(j, vc);
       return;
-    elsif debt[j][vc] > 0 & lane[j][vc].count > entries - MAX_LENGTH then
-      -- While the VC is in debt the sender may hold credits for entries
-      -- that are not free, so a head is taken only with room for a longest
-      -- packet.
+    elsif debt[j][0] > 0 | debt[j][1] > 0 then
+      -- While a VC is in debt the sender may hold credits for entries that
+      -- are not free, so no head is taken on the link.
       damage(f.packet);
       packet[f.packet].refused := true;
       return_credit(j, vc);
@@ -990,13 +988,6 @@ liveness "every packet is delivered or accounted once faults stop"
 cover "a VC is in debt"
   exists j : Node do exists vc : Vc do debt[j][vc] > 0 end end;
 
-cover "a head is taken while its VC is in debt"
-  exists j : Node do
-    frame[j].active & frame[j].next = 1 & debt[j][frame[j].vc] > 0
-  end;
-
-cover "a VC owes two entries"
-  exists j : Node do exists vc : Vc do debt[j][vc] = 2 end end;
 
 cover "the sender holds credits for entries that are not free"
   exists j : Node do exists vc : Vc do
