@@ -82,6 +82,21 @@ def logic_source(netlist, net):
             return net, inverted
 
 
+def gated(netlist, net):
+    # Follows a clock net back to its port, and reports whether a clock gate lies on the way.
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        master, pins = netlist.insts[driver[0]]
+        if "ICG" in master:
+            return True
+        inputs = [net for pin, net in pins.items() if pin not in rp.CELLS[master]["outputs"]]
+        if len(inputs) != 1:
+            fail(f"clock net {net} is driven by {master}, which is not a buffer or a gate")
+        net = inputs[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -248,7 +263,7 @@ def main():
                 break
             net = base.insts[driver][1][rp.CELLS[driver_master]["inputs"][0]]
     # The predecessor is the flop of the same unit nearest the dropped flop whose successor shares
-    # its clock leaf and is not yet taken.
+    # its clock leaf, which no clock gate feeds, and is not yet taken.
     successors = set()
     for flop in patch.flops:
         near = flop["near"]
@@ -259,7 +274,7 @@ def main():
             if not member.startswith(unit) or successor in successors or member not in places:
                 continue
             clock = base.insts[member][1].get("CLK")
-            if clock is None or base.insts[successor][1].get("CLK") != clock:
+            if clock is None or base.insts[successor][1].get("CLK") != clock or gated(base, clock):
                 continue
             distance = abs(places[member][0] - target[0]) + abs(places[member][1] - target[1])
             choices.append((distance, member, successor))

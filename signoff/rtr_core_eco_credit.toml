@@ -31,7 +31,7 @@ model = ["models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan, stitched by location after global placement and reordered by clock leaf once the tree is built; the reserve flop joins an existing chain, and the credit fix adds no flop"
+reason = "scan flops are swapped after the floorplan, stitched by location after global placement and reordered by clock leaf once the tree is built; the reserve flop and the moved-flit flops of the credit fix join existing chains"
 
 # CROSSINGS
 [[crossing]]
@@ -47,10 +47,12 @@ reason = "byte offset inside a 32-bit register; the interface ignores address bi
 
 # FROZEN BASE
 # The credit fix is placed and routed on the released layout that it patches, whose ports, pins,
-# pin order, outline and clock tree stay as they are. The fix adds no register.
+# pin order, outline and clock tree stay as they are.
 [frozen]
 start = "build/rtr_core_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_rx_*.moved*"]
+reason = "the sixteen moved-flit flops, two a receive link, are the registers that the fix adds, each a new sink on an existing ungated core_clk leaf of its receive buffer"
 
 # GOALS
 # at most 300 cells added or moved in the layout in all
