@@ -81,7 +81,7 @@ index 63057a8..f8e0365 100644
        // queue and the route of each loaded head
        queue.step(reset, store, fill ? '0 : in_flit, pop);
 diff --git a/tb/rtr_tb.sv b/tb/rtr_tb.sv
-index 00b9a0d..84842c7 100644
+index 00b9a0d..d5f29aa 100644
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
 @@ -1201,10 +1201,7 @@ module rtr_tb;
@@ -105,6 +105,19 @@ index 00b9a0d..84842c7 100644
      error_packet(p, 1);
      p = build(HOST, LINK_WM, 5);
      p.sent_type[2][0] = 1;
+@@ -1283,6 +1282,12 @@ module rtr_tb;
+     wait_idle();
+     check_counters();
+ 
++    // rx_wm is in debt by 16 when the core resets, which clears the debt.
++    block_output(LINK_WP);
++    p = moved_packet(LINK_WM, LINK_WP, MAX_LENGTH, 0, 1, MAX_LENGTH - 1);
++    wait_sent(p);
++    repeat (10) @(posedge core_clk);
++
+     // The host stops after 5 flits of a 17-flit packet and the core resets,
+     // which also ends the overrun. The host then goes on with flits 6 to 17,
+     // which the router drops, and every link carries traffic again.
 diff --git a/tb/rtr_tb_directed.svh b/tb/rtr_tb_directed.svh
 index 2247477..995393d 100644
 --- a/tb/rtr_tb_directed.svh

@@ -229,7 +229,7 @@ index 8cecaa0..bd0ef78 100644
  
  Responses:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index a0b6e68..15b913c 100644
+index a0b6e68..b134cdf 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -116,7 +116,10 @@ A credit is returned for each flit that leaves the buffer. The credit of a flit
@@ -244,7 +244,7 @@ index a0b6e68..15b913c 100644
  leaving the sender to its credit counted again there, is at most 47 cycles,
  since a 17-flit head needs 17 of the 64 credits.
  
-@@ -749,10 +752,11 @@ run                  what it checks
+@@ -749,10 +752,12 @@ run                  what it checks
                       a link and on the host port, which are dropped, counted and
                       their credits returned. Heads with a length of 0, 18, 20,
                       24 and 31 followed by the flits that the sender meant for
@@ -255,8 +255,9 @@ index a0b6e68..15b913c 100644
 +                     them, on four links and on the host port. Body flits on
 +                     the other VC on five links, with the sender's credits
 +                     checked per VC at each step, refused heads, both VCs
-+                     filled to the last credit in debt and after it, and a
-+                     debt cleared by the link going down and up.
++                     filled to the last credit in debt and after it, and
++                     debts cleared by a link going down and up and by a core
++                     reset.
  ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                       duplication, order kept.
  ``axi``              every register, response, strobe and the write-before-read
