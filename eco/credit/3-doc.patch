@@ -49,7 +49,7 @@ index 9c1d56b..c5b0277 100644
  Closure review
  --------------
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8cecaa0..66ef8b0 100644
+index 8cecaa0..f8526f5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -144,11 +144,13 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
@@ -71,7 +71,7 @@ index 8cecaa0..66ef8b0 100644
  * **Transmit side.** The router's counters are zero after a core reset and
    while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
    Each credit pulse adds one. A head is sent on a VC only when that VC's
-@@ -178,44 +180,85 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
+@@ -178,44 +180,88 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
    A flit without the head bit where a head is expected is dropped. It takes no
    buffer entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
    credit is returned on the VC of its sideband like that of a freed entry,
@@ -177,13 +177,16 @@ index 8cecaa0..66ef8b0 100644
 +each count to 64. While ``ENABLE`` is 0 a debt is still paid back, and credits
 +beyond it are owed as usual.
 +
-+These rules hold for a VC bit that arrives as the sender charged it. A bit
-+changed on the way leaves the head's VC one credit short at the sender and the
-+other VC one over, which only a link down and up or a core reset corrects.
++These rules hold for a sender that sends no flit without a credit, and for a VC
++bit that arrives as the sender charged it. A flit sent without a credit leaves
++the credits of its link undefined until a link down and up or a core reset,
++also when the flit is dropped. A VC bit changed on the way leaves the head's VC
++one credit short at the sender and the other VC one over, which only a link
++down and up or a core reset corrects.
  
  Injection port
  --------------
-@@ -230,7 +273,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
+@@ -230,7 +276,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
  ``inj_ready`` is low while ``ENABLE`` is 0 (see `Router enable`_).
  
  ``inj_type`` is checked against the framing, and each mismatch adds one to
@@ -193,7 +196,7 @@ index 8cecaa0..66ef8b0 100644
  flit without the head bit where a head is expected is dropped. It takes no
  queue entry, adds one to ``INJ_ERRORS`` and counts in ``INJ_FLITS`` like any
  transfer. This removes the rest of a packet that a host goes on with after a
-@@ -250,9 +294,8 @@ bit starts a new packet.
+@@ -250,9 +297,8 @@ bit starts a new packet.
  ======================== ========================================= =========================================
  outcome                  receive link                              injection port
  ======================== ========================================= =========================================
@@ -205,7 +208,7 @@ index 8cecaa0..66ef8b0 100644
  each following flit      dropped, one in ``RX_ERRORS`` and one in  dropped, one in ``INJ_ERRORS`` and one in
  without the head bit     ``RX_FLITS``, its credit returned on the  ``INJ_FLITS``
                           VC of its sideband
-@@ -260,11 +303,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
+@@ -260,11 +306,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
                           buffer
  ======================== ========================================= =========================================
  
@@ -223,7 +226,7 @@ index 8cecaa0..66ef8b0 100644
  
  Ejection port
  -------------
-@@ -420,7 +464,7 @@ offset   name             access reset       contents
+@@ -420,7 +467,7 @@ offset   name             access reset       contents
  0x160    EJ_FLITS         RW     0           flits taken on the ejection port
  0x180    RX_ERRORS[0..7]  RW     0           protocol errors on each receive
                                               link, at 0x180 + 4 * link
