@@ -30,7 +30,7 @@ index ed513b0..04514d5 100644
  
    // QUEUE
 diff --git a/rtl/rtr_rx_buffer.sv b/rtl/rtr_rx_buffer.sv
-index 7750417..ca19429 100644
+index 7750417..ed261e5 100644
 --- a/rtl/rtr_rx_buffer.sv
 +++ b/rtl/rtr_rx_buffer.sv
 @@ -73,6 +73,7 @@ module rtr_rx_buffer
@@ -67,14 +67,16 @@ index 7750417..ca19429 100644
                           || in_side[SIDE_TAIL] != tail_due
                           || (!head_now && in_side[SIDE_VC] != packet_vc)
                           || (head_now && length_bad);
-@@ -210,23 +217,40 @@ module rtr_rx_buffer
+@@ -210,23 +217,42 @@ module rtr_rx_buffer
    // While the link is closed the sender's counters are zero, so each VC owes its free entries.
    // Once open, a credit leaves for each flit that leaves or is dropped headless, one a VC a cycle.
    // While ENABLE is low the credits are kept owed.
 +  // A body flit whose sideband names the other VC is moved: it stays with its packet, but the
 +  // sender paid on the VC that it named. That VC gets the credit back at once, like a headless
 +  // flit's, and the packet's VC takes one from its count in the next cycle, which can go below
-+  // zero (values above 64).
++  // zero. A VC takes debt only from the moved flits of the one packet that it accepted last, since
++  // heads are refused while it is in debt, so the count stays within -16 to 64 and its top three
++  // bits mark the debt.
 +  // No credit leaves a VC in debt. A headless flit takes no entry, so its credit is returned
 +  // even where its VC is full, which a sender in debt can meet.
    logic [1:0][6:0] owed;
@@ -105,7 +107,7 @@ index 7750417..ca19429 100644
 -                             && (owed[vc] != 7'd0 || freed[vc] || dropped[vc]);
 +    assign held_next        = held[vc] + 8'(store[vc]) - 8'(freed[vc]);
 +    assign free_next        = 7'(VC_FREE - held_next);
-+    assign in_debt[vc]      = owed[vc][6] && owed[vc][5:0] != 6'd0;
++    assign in_debt[vc]      = owed[vc][6:4] == 3'b111;
 +    assign debt_now[vc]     = in_debt[vc] || moved[vc];
 +    assign credit_base[vc]  = link_open && enabled && !reset && !reset_sync
 +                              && (owed[vc] != 7'd0 || freed[vc] || dropped[vc]);
@@ -114,7 +116,7 @@ index 7750417..ca19429 100644
  
      always_ff @(posedge clk) begin
        if (reset) begin
-@@ -234,7 +258,7 @@ module rtr_rx_buffer
+@@ -234,7 +260,7 @@ module rtr_rx_buffer
        end else if (!link_open) begin
          owed[vc] <= free_next;
        end else begin

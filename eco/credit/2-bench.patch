@@ -1,8 +1,8 @@
 diff --git a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
-index 63057a8..f8e0365 100644
+index 63057a8..5925380 100644
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
-@@ -604,8 +604,9 @@ package rtr_ref_model;
+@@ -604,8 +604,11 @@ package rtr_ref_model;
      bit filling;
      bit [4:0] left;
      bit packet_vc;
@@ -10,18 +10,22 @@ index 63057a8..f8e0365 100644
 +    int owed[2];                        // below zero while the VC is in debt
      bit dropped[2];
 +    bit moved[2];                       // a body flit of this VC named the other one
++    int owed_least[2];                  // deepest debt seen, as a negative count
++    int owed_most[2];
      bit [1:0] credit;                   // rx_<link>_credit
  
      function new(int link);
-@@ -616,6 +617,7 @@ package rtr_ref_model;
+@@ -616,6 +619,9 @@ package rtr_ref_model;
        reset = 1;
        owed = '{VC_CREDITS, VC_CREDITS};
        dropped = '{0, 0};
 +      moved = '{0, 0};
++      owed_least = '{VC_CREDITS, VC_CREDITS};
++      owed_most = '{VC_CREDITS, VC_CREDITS};
        credit = 0;
        in_packet = 0;
        filling = 0;
-@@ -630,10 +632,14 @@ package rtr_ref_model;
+@@ -630,10 +636,14 @@ package rtr_ref_model;
        bit flit_vc;
        bit [4:0] length;
        bit headless;
@@ -36,7 +40,7 @@ index 63057a8..f8e0365 100644
        bit credit_next[2];
        int held_before[2];
  
-@@ -643,8 +649,11 @@ package rtr_ref_model;
+@@ -643,8 +653,11 @@ package rtr_ref_model;
        head_now = !in_packet;
        flit_vc = head_now ? in_side[2] : packet_vc;
        length = framed_length(in_flit);
@@ -49,7 +53,7 @@ index 63057a8..f8e0365 100644
        overrun = queue.held[flit_vc] == VC_CREDITS;
        for (int vc = 0; vc < 2; vc++) begin
          store[vc] = (framed && !overrun && flit_vc == vc) || (fill && packet_vc == vc && queue.held[vc] != VC_CREDITS);
-@@ -653,18 +662,26 @@ package rtr_ref_model;
+@@ -653,18 +666,28 @@ package rtr_ref_model;
        end
  
        // credits
@@ -68,6 +72,8 @@ index 63057a8..f8e0365 100644
          else
 -          owed[vc] = owed[vc] + int'(freed[vc]) + int'(dropped[vc]) - int'(credit_next[vc]);
 +          owed[vc] = owed[vc] + int'(freed[vc]) + int'(returned[vc]) - int'((due[vc] && owed[vc] >= 0) || moved[vc]);
++        owed_least[vc] = (owed[vc] < owed_least[vc]) ? owed[vc] : owed_least[vc];
++        owed_most[vc] = (owed[vc] > owed_most[vc]) ? owed[vc] : owed_most[vc];
        end
        credit = {credit_next[1], credit_next[0]};
 -      for (int vc = 0; vc < 2; vc++)
@@ -119,7 +125,7 @@ index 00b9a0d..d5f29aa 100644
      // which also ends the overrun. The host then goes on with flits 6 to 17,
      // which the router drops, and every link carries traffic again.
 diff --git a/tb/rtr_tb_directed.svh b/tb/rtr_tb_directed.svh
-index 2247477..995393d 100644
+index 2247477..84c8ec2 100644
 --- a/tb/rtr_tb_directed.svh
 +++ b/tb/rtr_tb_directed.svh
 @@ -29,14 +29,13 @@
@@ -139,7 +145,7 @@ index 2247477..995393d 100644
        count_event(CNT_INJ_ERRORS);
      queue_packet(p);
      next = build(HOST, dst, 2);
-@@ -61,52 +60,218 @@
+@@ -61,52 +60,237 @@
    endtask
  
    // BODY FLIT ON THE OTHER VC
@@ -218,13 +224,13 @@ index 2247477..995393d 100644
 +        fail($sformatf("rx_%s: sender holds %0d VC%0d credits %s, expected %0d", port_name(src),
 +                       rx_credits_seen[src][vc], vc, step, expected[vc]));
 +  endtask
-+
+ 
+-    // link down and up between packets
 +  task automatic block_output(int dst);
 +    tx_up_request[dst] = 0;
 +    repeat (12) @(posedge core_clk);
 +  endtask
- 
--    // link down and up between packets
++
 +  task automatic release_output(int dst);
 +    tx_up_request[dst] = 1;
 +    wait_idle();
@@ -372,6 +378,24 @@ index 2247477..995393d 100644
 +    void'(moved_packet(src, dst, MAX_LENGTH, 1, 1, MAX_LENGTH - 1));
      wait_idle();
 +    expect_sender(src, VC_CREDITS, VC_CREDITS, "after VC0 drained with moved credits");
++  endtask
++
++  // The receive buffer keeps the count in 7 bits and reads 112 to 127 as the debt, which holds only
++  // while the count stays within -16 to 64, as the refusal of heads in debt ensures.
++  task automatic check_debt_range();
++    int deepest;
++    deepest = 0;
++    for (int link = 0; link < 8; link++)
++      for (int vc = 0; vc < 2; vc++) begin
++        if (model.rx[link].owed_least[vc] < deepest)
++          deepest = model.rx[link].owed_least[vc];
++        if (model.rx[link].owed_least[vc] < 1 - MAX_LENGTH || model.rx[link].owed_most[vc] > VC_CREDITS)
++          fail($sformatf("rx_%s VC%0d: owed credits ranged from %0d to %0d, outside %0d to %0d", port_name(link), vc,
++                         model.rx[link].owed_least[vc], model.rx[link].owed_most[vc], 1 - MAX_LENGTH, VC_CREDITS));
++      end
++    $display("moved flits: deepest debt %0d credits", -deepest);
++    if (deepest != 1 - MAX_LENGTH)
++      fail($sformatf("bench: the deepest debt is %0d credits, expected %0d", -deepest, MAX_LENGTH - 1));
    endtask
  
    task automatic directed_errors();
@@ -386,6 +410,7 @@ index 2247477..995393d 100644
 +    moved_at_link_down(LINK_XM, LINK_XP, 1);
 +    moved_at_link_down(LINK_XM, LINK_XP, 2);
 +    moved_while_draining(LINK_WP, LINK_WM);
++    check_debt_range();
      check_credits();
      check_counters();
    endtask

@@ -236,7 +236,7 @@ index 8cecaa0..f8526f5 100644
  
  Responses:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index a0b6e68..b134cdf 100644
+index a0b6e68..a3ef81a 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -116,7 +116,10 @@ A credit is returned for each flit that leaves the buffer. The credit of a flit
@@ -262,9 +262,9 @@ index a0b6e68..b134cdf 100644
 +                     them, on four links and on the host port. Body flits on
 +                     the other VC on five links, with the sender's credits
 +                     checked per VC at each step, refused heads, both VCs
-+                     filled to the last credit in debt and after it, and
-+                     debts cleared by a link going down and up and by a core
-+                     reset.
++                     filled to the last credit in debt and after it, debts
++                     cleared by a link going down and up and by a core reset,
++                     and no debt deeper than 16 credits.
  ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                       duplication, order kept.
  ``axi``              every register, response, strobe and the write-before-read
