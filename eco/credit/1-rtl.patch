@@ -30,7 +30,7 @@ index ed513b0..04514d5 100644
  
    // QUEUE
 diff --git a/rtl/rtr_rx_buffer.sv b/rtl/rtr_rx_buffer.sv
-index 7750417..ed261e5 100644
+index 7750417..41ba72b 100644
 --- a/rtl/rtr_rx_buffer.sv
 +++ b/rtl/rtr_rx_buffer.sv
 @@ -73,6 +73,7 @@ module rtr_rx_buffer
@@ -75,7 +75,7 @@ index 7750417..ed261e5 100644
 +  // sender paid on the VC that it named. That VC gets the credit back at once, like a headless
 +  // flit's, and the packet's VC takes one from its count in the next cycle, which can go below
 +  // zero. A VC takes debt only from the moved flits of the one packet that it accepted last, since
-+  // heads are refused while it is in debt, so the count stays within -16 to 64 and its top three
++  // heads are refused while it is in debt, so the count stays within -16 to 64 and its top two
 +  // bits mark the debt.
 +  // No credit leaves a VC in debt. A headless flit takes no entry, so its credit is returned
 +  // even where its VC is full, which a sender in debt can meet.
@@ -107,7 +107,7 @@ index 7750417..ed261e5 100644
 -                             && (owed[vc] != 7'd0 || freed[vc] || dropped[vc]);
 +    assign held_next        = held[vc] + 8'(store[vc]) - 8'(freed[vc]);
 +    assign free_next        = 7'(VC_FREE - held_next);
-+    assign in_debt[vc]      = owed[vc][6:4] == 3'b111;
++    assign in_debt[vc]      = owed[vc][6:5] == 2'b11;
 +    assign debt_now[vc]     = in_debt[vc] || moved[vc];
 +    assign credit_base[vc]  = link_open && enabled && !reset && !reset_sync
 +                              && (owed[vc] != 7'd0 || freed[vc] || dropped[vc]);

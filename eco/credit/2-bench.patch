@@ -125,7 +125,7 @@ index 00b9a0d..d5f29aa 100644
      // which also ends the overrun. The host then goes on with flits 6 to 17,
      // which the router drops, and every link carries traffic again.
 diff --git a/tb/rtr_tb_directed.svh b/tb/rtr_tb_directed.svh
-index 2247477..84c8ec2 100644
+index 2247477..72eaf08 100644
 --- a/tb/rtr_tb_directed.svh
 +++ b/tb/rtr_tb_directed.svh
 @@ -29,14 +29,13 @@
@@ -380,8 +380,8 @@ index 2247477..84c8ec2 100644
 +    expect_sender(src, VC_CREDITS, VC_CREDITS, "after VC0 drained with moved credits");
 +  endtask
 +
-+  // The receive buffer keeps the count in 7 bits and reads 112 to 127 as the debt, which holds only
-+  // while the count stays within -16 to 64, as the refusal of heads in debt ensures.
++  // The receive buffer keeps the count in 7 bits and reads the debt from its top bits, which holds
++  // only while the count stays within -16 to 64, as the refusal of heads in debt ensures.
 +  task automatic check_debt_range();
 +    int deepest;
 +    deepest = 0;
