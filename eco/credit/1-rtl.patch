@@ -30,7 +30,7 @@ index ed513b0..04514d5 100644
  
    // QUEUE
 diff --git a/rtl/rtr_rx_buffer.sv b/rtl/rtr_rx_buffer.sv
-index 7750417..41ba72b 100644
+index 7750417..53b3a6a 100644
 --- a/rtl/rtr_rx_buffer.sv
 +++ b/rtl/rtr_rx_buffer.sv
 @@ -73,6 +73,7 @@ module rtr_rx_buffer
@@ -51,14 +51,16 @@ index 7750417..41ba72b 100644
  
    assign link_open = in_up && !filling;
    assign taken     = in_valid && link_open && !reset;
-@@ -99,10 +103,13 @@ module rtr_rx_buffer
+@@ -99,10 +103,15 @@ module rtr_rx_buffer
  
    // A body flit where a head is due is the rest of a packet that lost its head. It is dropped,
    // counted as an error and its credit returned, so that no data word is taken for a route.
 -  assign headless = taken && head_now && !in_side[SIDE_HEAD];
-+  // A head for a VC that owes credits for moved flits is refused: it is taken as a headless flit,
-+  // and so is the rest of its packet, because the sender may hold more credits than the VC has room.
-+  assign head_bit = in_side[SIDE_HEAD] && !(head_now && debt_now[in_side[SIDE_VC]]);
++  // While a VC of the link owes credits for moved flits, the sender may hold more credits than
++  // that VC has room, so every head is refused: it is taken as a headless flit, and so is the rest
++  // of its packet. Both VCs are blocked, since selecting by the VC bit would lengthen the path from
++  // the head bit into the buffer's count.
++  assign head_bit = in_side[SIDE_HEAD] && !(head_now && |debt_now);
 +  assign headless = taken && head_now && !head_bit;
    assign framed   = taken && !headless;
  
@@ -67,7 +69,7 @@ index 7750417..41ba72b 100644
                           || in_side[SIDE_TAIL] != tail_due
                           || (!head_now && in_side[SIDE_VC] != packet_vc)
                           || (head_now && length_bad);
-@@ -210,23 +217,42 @@ module rtr_rx_buffer
+@@ -210,23 +219,42 @@ module rtr_rx_buffer
    // While the link is closed the sender's counters are zero, so each VC owes its free entries.
    // Once open, a credit leaves for each flit that leaves or is dropped headless, one a VC a cycle.
    // While ENABLE is low the credits are kept owed.
@@ -116,7 +118,7 @@ index 7750417..41ba72b 100644
  
      always_ff @(posedge clk) begin
        if (reset) begin
-@@ -234,7 +260,7 @@ module rtr_rx_buffer
+@@ -234,7 +262,7 @@ module rtr_rx_buffer
        end else if (!link_open) begin
          owed[vc] <= free_next;
        end else begin

@@ -1,5 +1,5 @@
 diff --git a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
-index 63057a8..5925380 100644
+index 63057a8..6224181 100644
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
 @@ -604,8 +604,11 @@ package rtr_ref_model;
@@ -48,7 +48,7 @@ index 63057a8..5925380 100644
 +        debt_now[vc] = owed[vc] < 0 || moved[vc];
        headless = taken && head_now && !in_side[1];
 -      framed = taken && !headless;
-+      refused = taken && head_now && in_side[1] && debt_now[in_side[2]];
++      refused = taken && head_now && in_side[1] && (debt_now[0] || debt_now[1]);
 +      framed = taken && !headless && !refused;
        overrun = queue.held[flit_vc] == VC_CREDITS;
        for (int vc = 0; vc < 2; vc++) begin
@@ -125,7 +125,7 @@ index 00b9a0d..d5f29aa 100644
      // which also ends the overrun. The host then goes on with flits 6 to 17,
      // which the router drops, and every link carries traffic again.
 diff --git a/tb/rtr_tb_directed.svh b/tb/rtr_tb_directed.svh
-index 2247477..72eaf08 100644
+index 2247477..483b7f8 100644
 --- a/tb/rtr_tb_directed.svh
 +++ b/tb/rtr_tb_directed.svh
 @@ -29,14 +29,13 @@
@@ -154,9 +154,9 @@ index 2247477..72eaf08 100644
 -  // and 63 on the other until the link goes down and up again, which advertises 64 on each.
 -  task automatic vc_error_credits(int src, int dst, int vc);
 +  // A moved flit stays with its packet, its credit comes back at once on the VC that the sender
-+  // charged, and the packet's VC goes into debt by one. Heads for a VC in debt are refused and
-+  // dropped with their packets. The sender's counts are checked against the free entries that
-+  // the bench works out for each step, with the output blocked so that nothing leaves.
++  // charged, and the packet's VC goes into debt by one. While a VC is in debt, heads on either VC
++  // are refused and dropped with their packets. The sender's counts are checked against the free
++  // entries that the bench works out for each step, with the output blocked so that nothing leaves.
 +  function automatic packet lane_packet(int src, int dst, int length, int vc);
      packet p;
 -    int expected[2];
@@ -289,9 +289,9 @@ index 2247477..72eaf08 100644
 +    expect_sender(src, VC_CREDITS, VC_CREDITS, "after ENABLE is set again");
 +  endtask
 +
-+  // VC1 is full and in debt, so the sender holds VC1 credits with no VC1 entry free. It spends
-+  // them on moved flits of a VC0 packet and on a refused VC1 packet whose flits find VC1 full, then
-+  // clears the VC0 debt with a refused packet and fills VC0 to its last credit.
++  // VC1 is full and in debt, so the sender holds VC1 credits with no VC1 entry free. A VC0 packet
++  // is refused too, and VC1 packets whose flits find VC1 full pay the debt. VC0 is then filled to
++  // its last credit.
 +  task automatic spend_in_debt(int src, int dst);
 +    packet p;
 +    block_output(dst);
@@ -302,18 +302,18 @@ index 2247477..72eaf08 100644
 +    p = moved_packet(src, dst, MAX_LENGTH, 1, 1, MAX_LENGTH - 1);
 +    wait_sent(p);
 +    expect_sender(src, VC_CREDITS, 16, "with VC1 full and in debt by 16");
-+    p = moved_packet(src, dst, 5, 0, 1, 4);
-+    wait_sent(p);
-+    expect_sender(src, 63, 12, "after four VC0 flits charged to VC1");
-+    p = refused_packet(src, dst, 12, 1);
-+    wait_sent(p);
-+    expect_sender(src, 63, 0, "after a refused packet into the full VC1");
 +    p = refused_packet(src, dst, MAX_LENGTH, 0);
 +    wait_sent(p);
-+    expect_sender(src, 59, 0, "after a refused packet paid the VC0 debt");
++    expect_sender(src, VC_CREDITS, 16, "after a refused VC0 packet");
++    p = refused_packet(src, dst, 12, 1);
++    wait_sent(p);
++    expect_sender(src, VC_CREDITS, 4, "after a refused packet into the full VC1");
++    p = refused_packet(src, dst, 4, 1);
++    wait_sent(p);
++    expect_sender(src, VC_CREDITS, 0, "after the VC1 debt was paid");
 +    for (int i = 0; i < 3; i++)
 +      void'(lane_packet(src, dst, MAX_LENGTH, 0));
-+    p = lane_packet(src, dst, 8, 0);
++    p = lane_packet(src, dst, 13, 0);
 +    wait_sent(p);
 +    expect_sender(src, 0, 0, "with both VCs filled to the last credit");
 +    release_output(dst);

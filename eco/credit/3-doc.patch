@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 9c1d56b..c5b0277 100644
+index 9c1d56b..9bcd0e8 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -243,8 +243,9 @@ Interface error cases
@@ -24,9 +24,9 @@ index 9c1d56b..c5b0277 100644
 -       64 each after the link comes up again)
 +     - Fixed in revisions 1.1 and 2.1. The moved flit's credit returns at once
 +       on the VC that the sender charged, and the head's VC goes into debt by
-+       one, withholding its credits until the debt is paid. Heads for a VC in
-+       debt are refused and dropped with their packets (interface note, Body
-+       flits on the other VC).
++       one, withholding its credits until the debt is paid. Heads are refused
++       while either VC of the link is in debt, and dropped with their packets
++       (interface note, Body flits on the other VC).
 +     - ``+test=errors`` (sender counts per VC at each step on ``rx_ym``,
 +       ``rx_zm``, ``rx_wp`` and ``rx_xm``, refused heads, VCs filled to the
 +       last credit in debt and after it, no link down and up)
@@ -49,7 +49,7 @@ index 9c1d56b..c5b0277 100644
  Closure review
  --------------
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8cecaa0..f8526f5 100644
+index 8cecaa0..90d68f5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -144,11 +144,13 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
@@ -71,7 +71,7 @@ index 8cecaa0..f8526f5 100644
  * **Transmit side.** The router's counters are zero after a core reset and
    while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
    Each credit pulse adds one. A head is sent on a VC only when that VC's
-@@ -178,44 +180,88 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
+@@ -178,44 +180,89 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
    A flit without the head bit where a head is expected is dropped. It takes no
    buffer entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
    credit is returned on the VC of its sideband like that of a freed entry,
@@ -155,17 +155,18 @@ index 8cecaa0..f8526f5 100644
 +of its VC again, with no link down and up.
 +
 +While a VC is in debt its sender can hold more credits than the VC has free
-+entries, so the router takes no head for it. A flit with the head bit, sampled
-+at edge ``e`` where a head is expected, is refused when the VC of its sideband
-+is in debt after edge ``e``, or when the flit sampled at edge ``e - 1`` was
-+moved into that VC. A refused head is dropped as a headless flit. It takes no
-+entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its credit is due
-+on its VC, where it pays one credit of the debt. The link still expects a head,
-+so the rest of the packet is dropped flit by flit as headless flits, and a flit
-+of it with the head bit is refused in turn while the VC is in debt. A refused
-+packet is lost whole and is never completed with fillers. A debt is at most 16
-+credits, because a head is taken only while its VC has no debt and a packet has
-+at most 16 body flits.
++entries, so the link takes no head, on either VC. A flit with the head bit,
++sampled at edge ``e`` where a head is expected, is refused when either VC is in
++debt after edge ``e``, or when the flit sampled at edge ``e - 1`` was a moved
++flit, whatever VC the head names. A refused head is dropped as a headless flit.
++It takes no entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
++credit is due on the VC of its sideband, where it pays one credit of a debt.
++The link still expects a head, so the rest of the packet is dropped flit by
++flit as headless flits, and a flit of it with the head bit is refused in turn
++while a VC is in debt. A refused packet is lost whole and is never completed
++with fillers. Only one VC is in debt at a time, and by at most 16 credits,
++because a head is taken only while neither VC is in debt and a packet has at
++most 16 body flits.
 +
 +A headless flit takes no entry, so its credit is returned also when its VC is
 +full, which a sender can meet while the VC is in debt. Only a flit that is kept
@@ -186,7 +187,7 @@ index 8cecaa0..f8526f5 100644
  
  Injection port
  --------------
-@@ -230,7 +276,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
+@@ -230,7 +277,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
  ``inj_ready`` is low while ``ENABLE`` is 0 (see `Router enable`_).
  
  ``inj_type`` is checked against the framing, and each mismatch adds one to
@@ -196,7 +197,7 @@ index 8cecaa0..f8526f5 100644
  flit without the head bit where a head is expected is dropped. It takes no
  queue entry, adds one to ``INJ_ERRORS`` and counts in ``INJ_FLITS`` like any
  transfer. This removes the rest of a packet that a host goes on with after a
-@@ -250,9 +297,8 @@ bit starts a new packet.
+@@ -250,9 +298,8 @@ bit starts a new packet.
  ======================== ========================================= =========================================
  outcome                  receive link                              injection port
  ======================== ========================================= =========================================
@@ -208,7 +209,7 @@ index 8cecaa0..f8526f5 100644
  each following flit      dropped, one in ``RX_ERRORS`` and one in  dropped, one in ``INJ_ERRORS`` and one in
  without the head bit     ``RX_FLITS``, its credit returned on the  ``INJ_FLITS``
                           VC of its sideband
-@@ -260,11 +306,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
+@@ -260,11 +307,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
                           buffer
  ======================== ========================================= =========================================
  
@@ -226,7 +227,7 @@ index 8cecaa0..f8526f5 100644
  
  Ejection port
  -------------
-@@ -420,7 +467,7 @@ offset   name             access reset       contents
+@@ -420,7 +468,7 @@ offset   name             access reset       contents
  0x160    EJ_FLITS         RW     0           flits taken on the ejection port
  0x180    RX_ERRORS[0..7]  RW     0           protocol errors on each receive
                                               link, at 0x180 + 4 * link
@@ -236,7 +237,7 @@ index 8cecaa0..f8526f5 100644
  
  Responses:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index a0b6e68..a3ef81a 100644
+index a0b6e68..042fdf6 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -116,7 +116,10 @@ A credit is returned for each flit that leaves the buffer. The credit of a flit
@@ -246,8 +247,8 @@ index a0b6e68..a3ef81a 100644
 -and leave one a VC a cycle. With 64 entries a VC, a single VC keeps one flit a cycle as long as the credit round trip, from a flit
 +and leave one a VC a cycle. A body flit whose VC bit differs from its head's
 +returns its credit at once on the VC that it names and takes one from its
-+head's VC. That VC can go into debt, and it then returns no credit and takes
-+no head until the debt is paid (interface note, section Link ports). With 64 entries a VC, a single VC keeps one flit a cycle as long as the credit round trip, from a flit
++head's VC. That VC can go into debt, and until the debt is paid it returns no
++credit and the link takes no head (interface note, section Link ports). With 64 entries a VC, a single VC keeps one flit a cycle as long as the credit round trip, from a flit
  leaving the sender to its credit counted again there, is at most 47 cycles,
  since a 17-flit head needs 17 of the 64 credits.
  
