@@ -1,5 +1,39 @@
-diff --git a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
-index 63057a8..6224181 100644
+--- a/tb/rtr_ref_cfg.sv
++++ b/tb/rtr_ref_cfg.sv
+@@ -190,17 +190,20 @@ package rtr_ref_cfg;
+       bit tail_due;
+       bit framing_error;
+       bit overrun;
++      bit head_bit;
+ 
+       for (int link = 0; link < LINKS; link++) begin
+         rx = core.rx[link];
+         taken = rx.in_valid && rx.in_up && !rx.filling && !rx.reset;
+         fill = rx.in_packet && (!rx.in_up || rx.filling) && !rx.reset;
+         head_now = !rx.in_packet;
++        // A head is refused, and so counted as a headless flit, while either VC is in debt.
++        head_bit = rx.in_side[1] && !(head_now && (rx.owed[0] < 0 || rx.moved[0] || rx.owed[1] < 0 || rx.moved[1]));
+         flit_vc = head_now ? rx.in_side[2] : rx.packet_vc;
+         length_field = rx.in_flit[36:32];
+         length = framed_length(rx.in_flit);
+         tail_due = head_now ? length == 1 : rx.left == 1;
+-        framing_error = rx.in_side[1] != head_now || rx.in_side[0] != tail_due ||
++        framing_error = head_bit != head_now || rx.in_side[0] != tail_due ||
+                         (!head_now && rx.in_side[2] != rx.packet_vc) ||
+                         (head_now && (length_field == 0 || length_field > MAX_LENGTH));
+         overrun = rx.queue.held[flit_vc] == VC_CREDITS;
+@@ -214,7 +217,10 @@ package rtr_ref_cfg;
+       length = framed_length(core.host.in_flit);
+       tail_due = head_now ? length == 1 : core.host.left == 1;
+       observed[CNT_INJ_FLITS] = taken;
+-      observed[CNT_INJ_ERRORS] = taken && core.host.in_type != {head_now, tail_due};
++      length_field = core.host.in_flit[36:32];
++      observed[CNT_INJ_ERRORS] = taken && (core.host.in_type != {head_now, tail_due}
++                                           || (head_now && core.host.in_type[1]
++                                               && (length_field == 0 || length_field > MAX_LENGTH)));
+       observed[CNT_EJ_FLITS] = core.eject.queue.popped[0];
+     endfunction
+ 
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
 @@ -604,8 +604,11 @@ package rtr_ref_model;
@@ -86,11 +120,9 @@ index 63057a8..6224181 100644
  
        // queue and the route of each loaded head
        queue.step(reset, store, fill ? '0 : in_flit, pop);
-diff --git a/tb/rtr_tb.sv b/tb/rtr_tb.sv
-index 00b9a0d..d5f29aa 100644
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1201,10 +1201,7 @@ module rtr_tb;
+@@ -1273,10 +1273,7 @@ module rtr_tb;
      end
  
      // A body flit on the other VC, alone and together with a wrong head bit
@@ -102,7 +134,7 @@ index 00b9a0d..d5f29aa 100644
      p = build(LINK_XP, LINK_XM, 3);
      p.sent_vc[1] = !p.sent_vc[1];
      error_packet(p, 1);
-@@ -1219,6 +1216,8 @@ module rtr_tb;
+@@ -1291,6 +1288,8 @@ module rtr_tb;
      dropped_packet(p);
      p = build(HOST, HOST, 4);
      p.sent_type[1][1] = 1;
@@ -111,7 +143,7 @@ index 00b9a0d..d5f29aa 100644
      error_packet(p, 1);
      p = build(HOST, LINK_WM, 5);
      p.sent_type[2][0] = 1;
-@@ -1283,6 +1282,12 @@ module rtr_tb;
+@@ -1355,6 +1354,12 @@ module rtr_tb;
      wait_idle();
      check_counters();
  
@@ -124,8 +156,6 @@ index 00b9a0d..d5f29aa 100644
      // The host stops after 5 flits of a 17-flit packet and the core resets,
      // which also ends the overrun. The host then goes on with flits 6 to 17,
      // which the router drops, and every link carries traffic again.
-diff --git a/tb/rtr_tb_directed.svh b/tb/rtr_tb_directed.svh
-index 2247477..483b7f8 100644
 --- a/tb/rtr_tb_directed.svh
 +++ b/tb/rtr_tb_directed.svh
 @@ -29,14 +29,13 @@
