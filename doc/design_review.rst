@@ -488,3 +488,194 @@ the specification now carries each fix, and no RTL of the ECO exists yet.
        the reserve and its hold, and the edge from which a write acts.
      - every run of the ECO bench, whose reference model follows the reserve
        and its hold, with every port compared in every cycle
+
+Review of the credit fix
+------------------------
+
+Release 1.0 keeps fault E-1, a body flit on the other VC that moves a credit
+between the sender's counters. The fix for release 1.1 changes the link
+protocol, so its plan went to a reviewer with the specification, the interface
+note and the plan alone. The plan kept the flit on its head's VC, returned its
+credit at once on the VC that the sender charged, let the head's VC go into
+debt, and refused a head on a VC in debt with more than 47 flits held. Each
+row below was worked through that plan, and the interface note of the fixed
+revisions carries every fix. Two rows changed again when the RTL met the
+limit of 300 cells and the timing of the head bit (CF-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CF-1
+     - A packet ends with a tail on the other VC at edge ``e`` and the sender
+       spends the extra credit on a one-flit head at ``e + 1``. If the debt
+       lands with the credit of the other VC, at ``e + 2``, the head is
+       checked against a VC that is not yet in debt and is written into a
+       full VC, an overrun by a sender that spent only credits it held.
+     - high
+     - A one-cycle register per VC marks the moved flit from ``e + 1``, and a
+       head is refused in that cycle too. The count takes the debt at
+       ``e + 2``.
+     - ``+test=errors`` of both fixed revisions (a moved tail and a head in
+       the next cycle), broken copy ``refusal-late`` (refusal without the
+       moved flit of the cycle before) fails it, link model variant
+       ``no-refusal``
+   * - CF-2
+     - The rules hold for a sender that checks the whole packet on the head's
+       VC and charges each flit to the VC that it names. A VC bit changed
+       after the sender's credit logic leaves the other VC one credit high.
+     - medium
+     - The interface note states the fault that the fix covers and what a bit
+       changed on the way leaves behind, and that a flit sent without a
+       credit leaves the link's credits undefined until a link down and up or
+       a core reset.
+     - the interface note of the fixed revisions; broken copy ``stray-credit``
+       (a flit without a credit) is caught by the count range check of
+       ``+test=errors``
+   * - CF-3
+     - Refusing only above 47 held flits drops packets that fit, and refusing
+       only what cannot fit would need the length against the free entries.
+     - medium
+     - Neither. The length compare did not fit the ECO's 300 cells on eight
+       links, and selecting the debt by the head's VC bit put the path from
+       the head bit into the buffer's count 0.2 to 81 ps short in four layout
+       trials. A head is
+       refused while either VC of its link is in debt or was paid a moved flit
+       in the cycle before. The debt is at most 16 entries and clears as the
+       VC drains, so refusals follow a faulty sender's wrong-VC flit only.
+     - ``+test=errors`` (refused heads on both VCs, counted in ``RX_ERRORS``
+       and ``RX_FLITS``), broken copy ``refusal-named-vc`` (refusal by the
+       head's VC only) fails it, link model (every head on a link in debt
+       refused)
+   * - CF-4
+     - A body flit on the other VC that arrives while that VC is full reads
+       as an overrun if the check uses its sideband VC.
+     - medium
+     - The overrun check and the write use the packet's VC.
+     - ``+test=errors`` (moved flit with the named VC full)
+   * - CF-5
+     - The link goes down in the cycle after a moved flit, with its credit on
+       the other VC and its debt still pending.
+     - medium
+     - While the link is closed each count is set to its free entries, which
+       discards both, as the sender's counters are zero then.
+     - ``+test=errors`` (the link down one and two cycles after a moved flit,
+       the link down and up with a VC in debt, a core reset with a debt of
+       16), link model variant ``debt-kept`` (debt kept across a link down)
+   * - CF-6
+     - The plan gave the debt range as -60 to 64, and a count above 64 would
+       read as a large debt that never clears.
+     - low
+     - With every head refused in debt, a debt comes from the moved flits of
+       one packet only, so the count stays within -16 to 64 and its top two
+       bits mark the debt. A count outside that range needs a flit sent
+       without a credit.
+     - ``+test=errors`` (a debt of 16 reached, and an assertion that no count
+       leaves -16 to 64)
+   * - CF-7
+     - A headless flit that meets a full VC was an overrun without a credit in
+       1.0, but after a moved flit an honest sender's refused packet can meet
+       its VC full.
+     - low
+     - Every headless flit, refused heads included, returns its credit. On a
+       VC in debt that credit pays the debt first.
+     - broken copy ``headless-full-no-credit`` fails ``+test=errors``
+   * - CF-8
+     - A head of length 0 or above 17 typed as a single flit at the injection
+       port (E-2) must be counted once and only for a flit taken as a head.
+     - low
+     - One error in ``INJ_ERRORS`` for a taken head with a bad length, also
+       when typed ``{1, 1}``, and one error in all for a flit with several
+       faults. Forwarding is unchanged.
+     - ``+test=errors`` (lengths 0 and 20 typed as single flits), broken copy
+       with the 1.0 injection count
+   * - CF-9
+     - "Within 4 cycles" no longer holds for the other VC's credits behind a
+       backlog or for a VC in debt.
+     - low
+     - The interface note gives the credit timing of a moved flit and of a VC
+       in debt.
+     - ``+test=errors`` (every credit output compared with the cycle model in
+       every cycle)
+
+Findings on release 1.0
+-----------------------
+
+A reading of release 1.0 before 1.1 found the faults below. None changes the
+1.0 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The AXI outputs were checked for protocol, responses and read data but
+       not compared cycle by cycle with a model.
+     - medium
+     - The cycle model has the configuration unit, and every AXI output is
+       compared with it at every ``cfg_clk`` edge of every run. Where the
+       interface note was silent it now gives the RTL's ready, response,
+       ``STATUS`` and counter edges.
+     - every bench run (``FIGURE axi_compared_cycles``), ``make bench-broken``
+       (a model with the write response one cycle late fails ``axi``)
+   * - R-2
+     - Turn buffers were measured at the ports only.
+     - medium
+     - Each turn buffer's own writes and reads are counted in a probed build
+       of the bench and held to 1,000 a kcycle while saturated.
+     - ``make turn-flow`` (X, Y, Z, W and E at 1,000), ``make bench-faults``
+   * - R-3
+     - Routing writes under traffic were run only where no head was arriving.
+     - medium
+     - The interface note gives the edges at which a head takes its route and
+       its VC after a write, and 120 writes at random edges under random
+       traffic are checked against them for loss, duplication, order, credits
+       and counters.
+     - ``+test=axi``, ``make bench-faults`` (a scoreboard and two models that
+       take the wrong edge fail)
+   * - R-4
+     - The ``last_vc`` tie-order mutant of ``u_rx_yp`` survived an induction
+       that did not close and an 18-step comparison.
+     - low
+     - The tied read slot after a cycle without a pop is reachable from reset
+       (a cover at cycle 22), and the two queues' outputs then differ. A
+       directed case in ``shared_lanes`` reaches it at the ports.
+     - ``+test=shared_lanes`` fails on the mutant, formal task ``tie``
+   * - R-5
+     - The hand-off SDC sourced the sign-off helper at its install path, so a
+       chip flow could not read it.
+     - medium
+     - The views' SDC has each mean clock arrival resolved to its clock and
+       reference pin on the routed layout of its revision, and is read back
+       in a plain timing session that must match the flow's slacks.
+     - ``make views`` (the check fails on a helper left in, an unresolved call
+       and a wrong reference pin)
+   * - R-6
+     - The Liberty views of 1.0 were written without reading back the SPEF,
+       so their arcs had no wire delays (``axi_arready`` clock-to-output 607
+       against 768 ps at SS).
+     - medium
+     - The views session reads its extraction before writing the models.
+     - ``make views`` of every delivered revision
+   * - R-7
+     - The README named a tag that the repository does not hold.
+     - low
+     - Each release is named by its commit, with a release history in the
+       README and in each run record.
+     - README
+   * - R-8
+     - ``make bench`` exited 0 on ``BENCH FAIL``, because the simulator's exit
+       status does not carry the bench's verdict.
+     - low
+     - The target reads the run's last line.
+     - ``make bench`` (passes ``errors``, fails an unknown run)

@@ -3,9 +3,20 @@ Integration notes
 
 ``rtr_core`` is delivered as one flat hard block with ten SRAMs inside. The chip
 has one instance, placed in the slot between the receive link layers on its
-west side and the transmit link layers on its east side. Two revisions are
-delivered: the base, and the injection reserve ECO on the same routed layout.
-The ECO keeps the outline, the pins, the clock tree and the SRAMs of the base.
+west side and the transmit link layers on its east side. Release 1.1
+delivers two revisions, each a functional ECO on a routed layout of release
+1.0 that fixes the wrong-VC credit fault of review row E-1:
+
+=========== ============================================ ===================
+revision    contents                                     started from
+=========== ============================================ ===================
+1.1         the base with the credit fix                 base of release 1.0
+2.1         the injection reserve with the credit fix    revision 2 of 1.0
+=========== ============================================ ===================
+
+Revisions 1 (the base) and 2 (the injection reserve) of release 1.0 are built
+on the way and are no longer delivered. Every ECO keeps the outline, the pins,
+the pin order, the clock tree and the SRAMs of the layout that it starts from.
 
 The ports, registers and reset behaviour are specified in *Colemanite-RTR
 interface*, and the sizes and budgets are derived in *Colemanite-RTR
@@ -88,8 +99,8 @@ After every core reset the router takes no flit until software has brought it
 up in this order:
 
 1. Write ``COORD``, ``RING_SIZE`` and ``DATELINE``.
-2. In the ECO revision, write ``INJ_RESERVE`` if the reserve is to be off. It
-   resets to 1 (on), and the base reads it as 0.
+2. In revisions 2 and 2.1, write ``INJ_RESERVE`` if the reserve is to be off.
+   It resets to 1 (on), and revisions 1 and 1.1 read it as 0.
 3. Set ``CONTROL.ENABLE``. Until then no receive buffer returns a credit and
    ``inj_ready`` stays low.
 
@@ -114,9 +125,17 @@ Credits are counted per VC, with 64 entries a VC at the receiver. A single VC
 keeps one flit a cycle while the credit round trip, from a flit leaving the
 sender to its credit counted again at the sender, is at most 47 cycles. The
 receiving router returns a credit within six cycles of the flit reaching its
-pins when the flit leaves the buffer at once. After ``RX_ERRORS`` of a link grows,
-the link must be taken down and up again, because a body flit on the wrong VC
-moves one credit between the VCs (review row E-1).
+pins when the flit leaves the buffer at once.
+
+In revisions 1.1 and 2.1 a body flit on the wrong VC leaves the credits exact
+once the flits of its packet have left, with no action from software, and a
+sender that spends only the credits it holds cannot overrun a VC. While a VC
+of a link owes credits for such flits, the link refuses every head, and the
+refused packets are counted in ``RX_ERRORS``. The interface note of those
+revisions gives the rules. A flit sent without a credit still leaves the
+link's credits undefined until the link goes down and up or the core is reset.
+In the 1.0 revisions a body flit on the wrong VC moves one credit between the
+VCs, and the link must be taken down and up again after ``RX_ERRORS`` grows.
 
 Port timing
 -----------
@@ -149,8 +168,9 @@ crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
 must be held low in functional mode, where every ``scan_out`` is held low. The
 clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on the
 chains. Each chain inverts at every scan flop, and the scan shift check of each
-revision gives the polarity of every chain. The ECO's new flop joins one chain,
-which is then one flop longer.
+revision gives the polarity of every chain. The reserve flop of revisions 2
+and 2.1 joins one chain, and the credit fix adds sixteen flops, two a receive
+link, each of which joins the chain that runs beside it on its clock leaf.
 
 SRAMs
 -----
@@ -177,9 +197,11 @@ most 25% of the cells of the block, for the leakage budget of the chip.
 Hand-off views
 --------------
 
-``make views`` builds the views of the base into ``build/rtr_core/views`` from a
-clean checkout, and ``make eco-views`` those of the ECO revision into
-``build/rtr_core_eco/views``.
+``make eco-credit-views`` builds the views of revision 1.1 into
+``build/rtr_core_credit/views`` from a clean checkout, and ``make
+eco-credit2-views`` those of revision 2.1 into
+``build/rtr_core_eco_credit/views``. ``make views`` and ``make eco-views`` still
+build those of the two 1.0 revisions.
 
 =================== ==================================================
 view                contents
@@ -245,6 +267,18 @@ mode       base setup        base hold       rev. 2 setup      rev. 2 hold
 ``shift``  910.802 / 910.802 35.909 / 41.899 910.802 / 910.802 35.910 / 43.258
 scan ports 68.271 / 72.075   35.909 / 41.899 16.808 / 73.351   35.910 / 43.258
 model      63.090 / 88.335   10.602 / 10.602 16.808 / 91.888   14.274 / 14.274
+========== ================= =============== ================= ===============
+
+On the layouts of revisions 1.1 and 2.1 from run 011 every mode passed too:
+
+========== ================= =============== ================= ===============
+mode       1.1 setup         1.1 hold        2.1 setup         2.1 hold
+           (all / ports)     (all / ports)   (all / ports)     (all / ports)
+========== ================= =============== ================= ===============
+``func``   3.415 / 72.060    35.908 / 41.878 3.584 / 72.961    35.908 / 42.871
+``shift``  911.180 / 911.180 35.908 / 41.878 911.176 / 911.176 35.908 / 42.871
+scan ports 3.415 / 72.060    35.908 / 41.878 3.584 / 72.961    35.908 / 42.871
+model      3.415 / 89.727    12.021 / 12.021 3.584 / 89.541    11.934 / 11.934
 ========== ================= =============== ================= ===============
 
 The following is not covered:
