@@ -188,16 +188,16 @@ include eco_credit.mk
 
 # SIGN-OFF
 # Release 1.1: both fixed revisions from the sources. The released layouts of 1.0 are built on the
-# way, then the credit fix on each of them, its sign-off run, its broken bench copies and the
-# project's own checks on its final layout. With make -j 2 the two sign-off runs go side by side.
+# way, then the credit fix on each of them, its sign-off run, its bench runs and broken copies in
+# the simulator, and the project's own checks on its final layout. With make -j 2 the two sign-off runs go side by side.
 .PHONY: signoff signoff-credit signoff-eco-credit signoff-credit-run signoff-eco-credit-run
 signoff: signoff-credit signoff-eco-credit
 
 signoff-credit: signoff-credit-run
-	$(MAKE) -k eco-credit-checks eco-credit-broken
+	$(MAKE) -k eco-credit-checks eco-credit-bench eco-credit-broken
 
 signoff-eco-credit: signoff-eco-credit-run
-	$(MAKE) -k eco-credit2-checks eco-credit2-broken
+	$(MAKE) -k eco-credit2-checks eco-credit2-bench eco-credit2-broken
 
 signoff-credit-run: eco-credit build/credit/src.done
 	$(SIGNOFF) run signoff/$(TOP)_credit.toml -j $(SIGNOFF_JOBS) --record --out $(CREDIT_BASE_DIR)/signoff
