@@ -82,6 +82,27 @@ def logic_source(netlist, net):
             return net, inverted
 
 
+def scan_path(netlist, inst, pin):
+    # A load that reaches a scan input through buffers and inverters alone belongs to the chain.
+    if pin == "SI":
+        return True
+    master, pins = netlist.insts[inst] if inst != "port" else ("", {})
+    if not re.match(r"(BUF|HB|INV)", master):
+        return False
+    loads = netlist.loads.get(pins["Y"], [])
+    verdicts = {scan_path(netlist, load, load_pin) for load, load_pin in loads}
+    if verdicts == {True}:
+        return True
+    if verdicts == {False}:
+        return False
+    fail(f"{inst} feeds a scan input and logic alike")
+
+
+def functional_loads(netlist, net):
+    # The loads of a flop's output that are not on its scan chain.
+    return [(inst, pin) for inst, pin in netlist.loads[net] if not scan_path(netlist, inst, pin)]
+
+
 def gated(netlist, net):
     # Follows a clock net back to its port, and reports whether a clock gate lies on the way.
     while True:
@@ -164,11 +185,10 @@ def main():
         # occupancy count, which is near the limit, so these gates take the low threshold.
         debt_now_n = [patch.cell("OA21x2", FAST, A1=top[vc][0], A2=top[vc][1], B=moved_n[vc]) for vc in range(2)]
         debt_any = patch.cell("NAND2xp5", FAST, A=debt_now_n[0], B=debt_now_n[1])
-        _, _, head_raw_n = patch.redrive(head_n)
-        head_eff_n = patch.cell("AO21x2", FAST, A1=in_packet_n, A2=debt_any, B=head_raw_n)
-        patch.cells[-1][2]["Y"] = head_n
-        patch.nets.remove(head_eff_n)
-        headless = patch.cell("AND3x1", A=taken, B=in_packet_n, C=head_n)
+        head_eff_n = patch.cell("AO21x2", FAST, A1=in_packet_n, A2=debt_any, B=head_n)
+        for inst, pin in functional_loads(base, head_n):
+            patch.connects.append((inst, pin, head_eff_n))
+        headless = patch.cell("AND3x1", A=taken, B=in_packet_n, C=head_eff_n)
 
         # DROPPED CREDITS
         # Every headless flit is credited on its sideband's VC, and a moved flit on the VC that it
