@@ -31,18 +31,21 @@ class Patch:
         self.connects = []                   # (inst, pin, net) on base cells
         self.removed = []
         self.flops = []
+        self.near = {}                       # cell -> base instance that it is placed beside
 
     def net(self):
         name = f"{self.prefix}_net_{len(self.nets) + 1}"
         self.nets.append(name)
         return name
 
-    def cell(self, master, library=LIB, **pins):
+    def cell(self, master, library=LIB, near=None, **pins):
         name = f"{self.prefix}_cell_{len(self.cells) + 1}"
         output = self.net()
         pins = dict(pins)
         pins["Y"] = output
         self.cells.append((name, f"{master}{library}", pins))
+        if near is not None:
+            self.near[name] = near
         return output
 
     # The driver of a base net moves to a new net, and the net that its loads share is then driven
@@ -184,11 +187,14 @@ def main():
         # the cycle before, which makes it a headless flit. The head bit feeds the buffer's
         # occupancy count, which is near the limit, so these gates take the low threshold.
         debt_now_n = [patch.cell("OA21x2", FAST, A1=top[vc][0], A2=top[vc][1], B=moved_n[vc]) for vc in range(2)]
-        debt_any = patch.cell("NAND2xp5", FAST, A=debt_now_n[0], B=debt_now_n[1])
-        head_eff_n = patch.cell("AO21x2", FAST, A1=in_packet_n, A2=debt_any, B=head_n)
+        # The last gates stand beside the head flop, whose loads they take over, so that the
+        # masked head bit has short wires.
+        head_flop = f"{unit}.in_side[1]$_DFF_P_"
+        debt_any = patch.cell("NAND2xp5", FAST, near=head_flop, A=debt_now_n[0], B=debt_now_n[1])
+        head_eff_n = patch.cell("AO21x2", FAST, near=head_flop, A1=in_packet_n, A2=debt_any, B=head_n)
         for inst, pin in functional_loads(base, head_n):
             patch.connects.append((inst, pin, head_eff_n))
-        headless = patch.cell("AND3x1", A=taken, B=in_packet_n, C=head_eff_n)
+        headless = patch.cell("AND3x1", near=head_flop, A=taken, B=in_packet_n, C=head_eff_n)
 
         # DROPPED CREDITS
         # Every headless flit is credited on its sideband's VC, and a moved flit on the VC that it
@@ -335,6 +341,8 @@ def main():
 
     # PLACES
     def position(name, pins):
+        if name in patch.near:
+            return places[patch.near[name]]
         points = [places[base.driver[net][0]] for pin, net in pins.items()
                   if pin != "Y" and net in base.driver and base.driver[net][0] in places]
         if not points:
