@@ -975,10 +975,11 @@ waiting source is therefore served whenever the consumer pops.
 Body flits on the wrong VC
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The link model also contains the receive rule for a body flit whose VC bit
-differs from its head's (review row E-1). A faulty sender may put any body flit on the
-other VC, and it then spends a credit of that VC, as a real sender does. It
-still spends only credits that it holds. The receiver then works as follows:
+The link model also contains the receive rule of revisions 1.1 and 2.1 for a
+body flit whose VC bit differs from its head's (review row E-1, which the 1.0
+revisions keep). A faulty sender may put any body flit on the other VC, and it
+then spends a credit of that VC, as a real sender does. It still spends only
+credits that it holds. The receiver then works as follows:
 
 * The flit is kept on its head's VC. Its credit is returned at once on the VC
   that it named, and the owed count of the head's VC goes down by one.
