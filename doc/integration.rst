@@ -269,16 +269,17 @@ scan ports 68.271 / 72.075   35.909 / 41.899 16.808 / 73.351   35.910 / 43.258
 model      63.090 / 88.335   10.602 / 10.602 16.808 / 91.888   14.274 / 14.274
 ========== ================= =============== ================= ===============
 
-On the layouts of revisions 1.1 and 2.1 from run 011 every mode passed too:
+On the final layouts of revisions 1.1 and 2.1 from run 011 (``14c9b69``)
+every mode passed too:
 
 ========== ================= =============== ================= ===============
 mode       1.1 setup         1.1 hold        2.1 setup         2.1 hold
            (all / ports)     (all / ports)   (all / ports)     (all / ports)
 ========== ================= =============== ================= ===============
-``func``   3.415 / 72.060    35.908 / 41.878 3.584 / 72.961    35.908 / 42.871
-``shift``  911.180 / 911.180 35.908 / 41.878 911.176 / 911.176 35.908 / 42.871
-scan ports 3.415 / 72.060    35.908 / 41.878 3.584 / 72.961    35.908 / 42.871
-model      3.415 / 89.727    12.021 / 12.021 3.584 / 89.541    11.934 / 11.934
+``func``   11.638 / 72.048   35.908 / 41.913 10.277 / 72.661   35.909 / 42.594
+``shift``  911.120 / 911.120 35.908 / 41.913 911.128 / 911.128 35.909 / 42.594
+scan ports 11.638 / 72.048   35.908 / 41.913 10.277 / 72.661   35.909 / 42.594
+model      11.638 / 89.175   11.540 / 11.540 10.277 / 91.954   14.406 / 14.406
 ========== ================= =============== ================= ===============
 
 The following is not covered:
