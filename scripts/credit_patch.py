@@ -383,6 +383,11 @@ def main():
     def word(text):
         return "{" + text + "}"
 
+    # The database keeps the brackets of synthesized names escaped, and a new flop's name is
+    # escaped the same way, so that its pins are written and read back like the base's.
+    def flop_word(text):
+        return word(text.replace("[", "\\[").replace("]", "\\]"))
+
     with open(args.patch, "w") as stream:
         for net in patch.nets:
             stream.write(f"patch_net {word(net)}\n")
@@ -391,7 +396,7 @@ def main():
             stream.write(f"patch_cell {word(name)} {master} {x:.3f} {y:.3f}\n")
         for flop in patch.flops:
             x, y = flop["position"]
-            stream.write(f"patch_cell {word(flop['name'])} {flop['master']} {x:.3f} {y:.3f}\n")
+            stream.write(f"patch_cell {flop_word(flop['name'])} {flop['master']} {x:.3f} {y:.3f}\n")
         for inst, pin in patch.released:
             stream.write(f"patch_release {word(inst)} {pin}\n")
         for inst, pin, net in patch.connects:
@@ -401,8 +406,8 @@ def main():
                 stream.write(f"patch_connect {word(name)} {pin} {word(net)}\n")
         for flop in patch.flops:
             for pin in ("D", "QN", "CLK"):
-                stream.write(f"patch_connect {word(flop['name'])} {pin} {word(flop[pin.replace('CLK', 'clock')])}\n")
-            stream.write(f"patch_splice {word(flop['name'])} {word(flop['successor'])}\n")
+                stream.write(f"patch_connect {flop_word(flop['name'])} {pin} {word(flop[pin.replace('CLK', 'clock')])}\n")
+            stream.write(f"patch_splice {flop_word(flop['name'])} {word(flop['successor'])}\n")
         for inst in patch.removed:
             stream.write(f"patch_remove {word(inst)}\n")
     print(f"wrote {args.patch} in {time.time() - start:.0f} s")
