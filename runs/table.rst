@@ -22,4 +22,6 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
 009   2026-12-20 ecdf519  ECO GDS      +18.4        0         +12.5     n/a        0        n/a        ``009-reserve-eco``
 010   2026-12-21 588f302  GDS, both    +73.6 /      0         +12.2     0          0        34,290     ``010-release``
                            revisions    +30.8
+011   2026-12-21 ec4af73  ECO GDS, 1.1 +21.2 /      0         +12.2     n/a        0        n/a        ``011-credit-eco``
+                           and 2.1      +20.1
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
