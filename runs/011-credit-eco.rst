@@ -102,7 +102,7 @@ placement, coverage, frozen, lvs, rtl, grid, macros, gatesim, electrical,
 slack, corners, drc and mutants on both configurations, found antenna and
 rebuilt not applicable, and failed parasitics (below). Routing, power, IR,
 clocks, the timing audit (sdc, constrained, exceptions), goals, levels, faults
-and record had not reported after 2 h 25 min, when the runs were stopped to
+and record had not reported after 2 h 40 min, when the runs were stopped to
 end the session, so neither run reached a verdict.
 
 ====================================== ================ ================
@@ -110,9 +110,10 @@ figure                                 revision 1.1     revision 2.1
 ====================================== ================ ================
 setup WNS at SS (ps)                   +21.2            +20.1
 hold WNS at FF / SS (ps)               +12.2 / +35.6    +12.2 / +35.6
-cells added / moved (ECO stage)        267 / 0          263 / 0
+cells added / moved (sign-off)         267 / 2          263 / 3
+goal, added or moved, of 300           269              266
 cells resized / removed (ECO stage)    7 / 75           9 / 76
-nets routed again (ECO stage)          542              544
+nets with changed wires (sign-off)     695              694
 coverage, lines / branches             100% / 99.2%     100% / 99.2%
 mutants, all / control                 100% / 100%      100% / 100%
 scan chains, flops                     16, 31,655       16, 31,656
@@ -126,8 +127,10 @@ extraction did not join to their nets. ``ec4af73`` escapes the names; the
 layouts built from it have the same netlists byte for byte and the same DEF
 apart from those names. On those layouts ``signoff run --only
 parasitics,slack,electrical,frozen,goals,routing`` passed parasitics, slack,
-electrical and frozen for both configurations with the slacks of the table;
-its routing and goals checks had not finished when the run was stopped.
+electrical, frozen and routing (no router marker) for both configurations
+with the slacks and counts of the table. Its goals check reported an error
+for the three goals whose figures come from checks that ``--only`` left out
+(bench figures, die area); the goal on cells added and moved read 269 and 266.
 
 The project's own checks passed on both final netlists: equivalence with the
 patched RTL (EQUIVALENT), scan shift (16 chains, every one shifting),
