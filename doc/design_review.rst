@@ -602,6 +602,28 @@ limit of 300 cells and the timing of the head bit (CF-3).
        in debt.
      - ``+test=errors`` (every credit output compared with the cycle model in
        every cycle)
+   * - CF-10
+     - The note did not say at which edge a credit that is due to a VC in
+       debt pays it, nor when the credit left over at the end of a debt is
+       driven. The unit bench of the fixed receive buffer met the second
+       point (random traffic, seed 1, edge 7093), where the buffer drives the
+       surplus credit one edge after the debt ends.
+     - low
+     - The note now says that a credit pays at the edge at which it would
+       have been driven, that no credit is driven at an edge while its VC was
+       in debt before it, and that the surplus leaves from the next edge.
+     - ``make buffers-credit`` (every credit edge compared with the note's
+       rules, seeds 1 to 3), ``make buffers-credit-broken`` (every named case
+       fails on the 1.0 buffer)
+   * - CF-11
+     - A freed entry's credit leaves within 4 cycles rather than at a fixed
+       edge, so the port rules cannot tell whether a head sampled just after
+       the last entry of a debt is freed is taken or refused.
+     - low
+     - None in the RTL. The note says that such a head may be taken or
+       refused, and a sender must treat its packet as possibly lost.
+     - ``make buffers-credit`` (heads in that window accepted either way, with
+       the packet delivered whole or dropped whole)
 
 Findings on release 1.0
 -----------------------

@@ -1,8 +1,8 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 9c1d56b..9bcd0e8 100644
+index 36a64ae..bbb0123 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -243,8 +243,9 @@ Interface error cases
+@@ -245,8 +245,9 @@ Interface error cases
  ---------------------
  
  Defining the outcome of malformed input and of register writes under traffic
@@ -14,7 +14,7 @@ index 9c1d56b..9bcd0e8 100644
  
  .. list-table::
     :header-rows: 1
-@@ -263,10 +264,14 @@ written in the interface note.
+@@ -265,10 +266,14 @@ written in the interface note.
         VC0 is full, the flit is an overrun and the link is undefined until a
         core reset.
       - medium
@@ -33,7 +33,7 @@ index 9c1d56b..9bcd0e8 100644
     * - E-2
       - The host injects a head with a length of 0 or above 17 and marks it as
         head and tail. The injection port checks only the type bits, so the
-@@ -274,10 +279,10 @@ written in the interface note.
+@@ -276,10 +281,10 @@ written in the interface note.
         router. The next router counts it on its receive link, and a packet for
         this node reaches the host uncounted.
       - low
@@ -49,7 +49,7 @@ index 9c1d56b..9bcd0e8 100644
  Closure review
  --------------
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8cecaa0..90d68f5 100644
+index eb86fda..7a8952c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -144,11 +144,13 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
@@ -71,7 +71,7 @@ index 8cecaa0..90d68f5 100644
  * **Transmit side.** The router's counters are zero after a core reset and
    while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
    Each credit pulse adds one. A head is sent on a VC only when that VC's
-@@ -178,44 +180,89 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
+@@ -178,44 +180,95 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
    A flit without the head bit where a head is expected is dropped. It takes no
    buffer entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
    credit is returned on the VC of its sideband like that of a freed entry,
@@ -150,9 +150,15 @@ index 8cecaa0..90d68f5 100644
 +driven on it, and each entry freed on it and each credit due to it (from a
 +headless or refused flit, or a moved flit of the other VC) raises the count by
 +one instead. The debt is thus paid back from the next credits that the VC would
-+have returned. Once the flits of the packet have left the buffer and the owed
-+credits have been driven, each of the sender's counters equals the free entries
-+of its VC again, with no link down and up.
++have returned. A credit pays at the edge at which it would otherwise have been
++driven, and a credit is driven at an edge only if its VC was not in debt before
++that edge. When the credits due at one edge end a debt and leave one over, that
++one is driven from the next edge. Because a freed entry's credit leaves within
++4 cycles rather than at a fixed edge, a head sampled up to 4 cycles after the
++last entry of a debt is freed may be taken or refused. Once the flits of the
++packet have left the buffer and the owed credits have been driven, each of the
++sender's counters equals the free entries of its VC again, with no link down
++and up.
 +
 +While a VC is in debt its sender can hold more credits than the VC has free
 +entries, so the link takes no head, on either VC. A flit with the head bit,
@@ -187,7 +193,7 @@ index 8cecaa0..90d68f5 100644
  
  Injection port
  --------------
-@@ -230,7 +277,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
+@@ -230,7 +283,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
  ``inj_ready`` is low while ``ENABLE`` is 0 (see `Router enable`_).
  
  ``inj_type`` is checked against the framing, and each mismatch adds one to
@@ -197,7 +203,7 @@ index 8cecaa0..90d68f5 100644
  flit without the head bit where a head is expected is dropped. It takes no
  queue entry, adds one to ``INJ_ERRORS`` and counts in ``INJ_FLITS`` like any
  transfer. This removes the rest of a packet that a host goes on with after a
-@@ -250,9 +298,8 @@ bit starts a new packet.
+@@ -250,9 +304,8 @@ bit starts a new packet.
  ======================== ========================================= =========================================
  outcome                  receive link                              injection port
  ======================== ========================================= =========================================
@@ -209,7 +215,7 @@ index 8cecaa0..90d68f5 100644
  each following flit      dropped, one in ``RX_ERRORS`` and one in  dropped, one in ``INJ_ERRORS`` and one in
  without the head bit     ``RX_FLITS``, its credit returned on the  ``INJ_FLITS``
                           VC of its sideband
-@@ -260,11 +307,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
+@@ -260,11 +313,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
                           buffer
  ======================== ========================================= =========================================
  
@@ -227,7 +233,7 @@ index 8cecaa0..90d68f5 100644
  
  Ejection port
  -------------
-@@ -420,7 +468,7 @@ offset   name             access reset       contents
+@@ -420,7 +474,7 @@ offset   name             access reset       contents
  0x160    EJ_FLITS         RW     0           flits taken on the ejection port
  0x180    RX_ERRORS[0..7]  RW     0           protocol errors on each receive
                                               link, at 0x180 + 4 * link
@@ -237,7 +243,7 @@ index 8cecaa0..90d68f5 100644
  
  Responses:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index a0b6e68..042fdf6 100644
+index 25eb20a..560b560 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -116,7 +116,10 @@ A credit is returned for each flit that leaves the buffer. The credit of a flit
@@ -252,7 +258,7 @@ index a0b6e68..042fdf6 100644
  leaving the sender to its credit counted again there, is at most 47 cycles,
  since a 17-flit head needs 17 of the 64 credits.
  
-@@ -749,10 +752,12 @@ run                  what it checks
+@@ -768,10 +771,12 @@ run                  what it checks
                       a link and on the host port, which are dropped, counted and
                       their credits returned. Heads with a length of 0, 18, 20,
                       24 and 31 followed by the flits that the sender meant for
