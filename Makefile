@@ -166,12 +166,12 @@ bench-faults:
 	$(MAKE) -f tb/Makefile.bench bench-faults
 
 # Unit benches of the buffers, the switch and the configuration unit
-unit: buffers-check switch-check cfg-check
+unit: buffers-check switch-check cfg-check buffers-credit buffers-credit-broken
 
 # CONTINUOUS INTEGRATION
 # Every check runs even when an earlier one fails, so that one landing shows all that it breaks.
 ci:
-	$(MAKE) -k ci-bench equiv early check-floorplan formal
+	$(MAKE) -k ci-bench equiv early check-floorplan formal buffers-credit buffers-credit-broken
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/flow/bench
