@@ -12,7 +12,8 @@ module rtr_rx_buffer_credit_tb;
 
   localparam int TAKEN   = 0;
   localparam int REFUSED = 1;
-  localparam int OPEN    = 2;
+  localparam int OPEN    = 2;                 // taken or refused, in the window after a debt
+  localparam int WINDOW  = 4;                 // cycles after the last freed entry of a debt
 
   // DUT
   logic                      clk = 1'b0;
@@ -146,10 +147,15 @@ module rtr_rx_buffer_credit_tb;
   // CREDIT MODEL
   // owed is the count of credits that a VC owes the sender after the last edge, below zero while
   // it is in debt. Credits that may leave from a later edge, and credits that a moved flit takes
-  // from its head's VC at a later edge, wait in slots indexed by that edge.
+  // from its head's VC at a later edge, wait in slots indexed by that edge. freed_due counts the
+  // credits of a slot that come from freed entries.
   int owed [2] = '{0, 0};
   int due [SLOTS][2];
+  int freed_due [SLOTS][2];
   int given_up [SLOTS][2];
+  int paying_free [2] = '{-100, -100}; // last edge that freed an entry whose credit paid the debt
+  int ended_free [2] = '{-100, -100};  // the same edge for the last debt that ended
+  int surplus_credits = 0;
   bit enable_at [SLOTS];                // enable as sampled at an edge
   bit reset_at [SLOTS];                 // reset_sync as sampled at an edge
   int moved_edge = -100;                // edge at which the last moved flit was sampled
@@ -161,8 +167,11 @@ module rtr_rx_buffer_credit_tb;
   function automatic void clear_slots();
     for (int slot = 0; slot < SLOTS; slot++) begin
       due[slot] = '{0, 0};
+      freed_due[slot] = '{0, 0};
       given_up[slot] = '{0, 0};
     end
+    paying_free = '{-100, -100};
+    ended_free = '{-100, -100};
   endfunction
 
   function automatic int slot_of(int edge_number);
@@ -267,45 +276,61 @@ module rtr_rx_buffer_credit_tb;
   int refused_heads = 0;
   int headless_flits = 0;
   int late_heads = 0;
-  int open_waits = 0;
+  int window_taken = 0;
+  int window_refused = 0;
   int checked = 0;
 
-  // A flit sampled where a head is due and that has the head bit is refused while either VC is in
-  // debt after that edge, or when the flit of the edge before was a moved flit. The debt counts
-  // every credit that is due from that edge or earlier. A credit due from the next edge (a pop at
-  // this edge, a dropped flit of the edge before) may pay a debt at this edge or at the next, and
-  // both are taken as correct, so the sender holds back a head whose outcome would rest on it.
+  // A flit sampled at edge e where a head is due and that has the head bit is refused while either
+  // VC is in debt after edge e, or when the flit of edge e - 1 was a moved flit, and taken
+  // otherwise. A credit pays at the edge at which it would have been driven, which for a freed
+  // entry the port rules leave open by up to 4 cycles. A head sampled 1 to 4 cycles after the
+  // last entry that paid a debt was freed, once that debt has ended, may therefore be taken or
+  // refused, and the bench reads which from the error event of the next edge.
   function automatic int head_verdict();
-    int  edge_next;
-    bit  refused;
-    bit  open;
+    int edge_next;
+    int slot;
+    bit refused;
+    bit open;
     edge_next = cycle + 1;
+    slot = slot_of(edge_next);
     if (moved_edge == edge_next - 1) begin
       return REFUSED;
     end
     refused = 1'b0;
     open    = 1'b0;
     for (int vc = 0; vc < 2; vc++) begin
-      int late;
-      int early;
-      late  = owed[vc] + due[slot_of(edge_next)][vc] - given_up[slot_of(edge_next)][vc];
-      early = late + due[slot_of(edge_next + 1)][vc];
-      if (early < 0) begin
+      int after;
+      int last_free;
+      after = owed[vc] + due[slot][vc] - given_up[slot][vc];
+      last_free = ended_free[vc];
+      if (owed[vc] < 0 && after >= 0 && after - freed_due[slot][vc] < 0) begin
+        last_free = edge_next - 1;
+      end else if (owed[vc] < 0 && after >= 0 && paying_free[vc] > last_free) begin
+        last_free = paying_free[vc];
+      end
+      if (after < 0) begin
         refused = 1'b1;
-      end else if (late < 0) begin
+      end
+      if (edge_next - last_free <= WINDOW) begin
         open = 1'b1;
       end
     end
-    return refused ? REFUSED : (open ? OPEN : TAKEN);
+    return open ? OPEN : (refused ? REFUSED : TAKEN);
   endfunction
 
-  task automatic frame_flit(wire_flit_t flit, bit refused);
+  // The error event of edge e + 1 tells a refused head of edge e from a taken one, provided that it
+  // would be taken without an error.
+  function automatic bit head_readable(wire_flit_t flit);
+    int field;
+    field = int'(flit.data[LENGTH_MSB:LENGTH_LSB]);
+    return flit.first && field >= 1 && field <= MAX_LENGTH && flit.side[SIDE_TAIL] == (field == 1);
+  endfunction
+
+  task automatic frame_flit(wire_flit_t flit, int sampled, bit refused, int size_shift [2]);
     expected_t entry;
-    int        sampled;
     int        side_vc;
     int        field;
     bit        error;
-    sampled = cycle + 1;
     side_vc = int'(flit.side[SIDE_VC]);
 
     // Dropped where a head is due, with the credit due on the named VC
@@ -321,7 +346,7 @@ module rtr_rx_buffer_credit_tb;
     end
 
     entry.data  = flit.data;
-    entry.cycle = cycle;
+    entry.cycle = sampled - 1;
     if (!frame_busy) begin
       field        = int'(flit.data[LENGTH_MSB:LENGTH_LSB]);
       frame_vc     = side_vc;
@@ -351,7 +376,7 @@ module rtr_rx_buffer_credit_tb;
     if (error) begin
       errors_due++;
     end
-    if (expected[frame_vc].size() >= VC_ENTRIES) begin
+    if (expected[frame_vc].size() + size_shift[frame_vc] >= VC_ENTRIES) begin
       fail($sformatf("VC%0d overrun by a sender that spent only the credits it held", frame_vc));
       return;
     end
@@ -380,12 +405,11 @@ module rtr_rx_buffer_credit_tb;
   endtask
 
   // CREDIT CHECKS
-  // Edge by edge, a credit may leave only where one is owed and no moved flit gives one up, and
-  // once the link, reset and enable have settled an owed credit must leave, one a VC a cycle. At
-  // an edge that ends a debt with more credits due than the debt, the first surplus credit may
-  // leave at that edge or at the next, because the debt of the edge before may still hold it back.
-  // The link counts as settled 30 edges after it came up, which covers up to 16 fillers and the
-  // advertisement that starts within 4 cycles of the last one.
+  // Edge by edge, a credit may leave only where one is owed, no moved flit gives one up and the VC
+  // was not in debt before the edge, and once the link, reset and enable have settled an owed
+  // credit must leave, one a VC a cycle. The surplus of an edge that ends a debt is therefore
+  // driven from the next edge. The link counts as settled 30 edges after it came up, which covers
+  // up to 16 fillers and the advertisement that starts within 4 cycles of the last one.
   function automatic bit enable_held(int edge_number, int edges, bit value);
     for (int back = 1; back <= edges; back++) begin
       if (enable_at[slot_of(edge_number + SLOTS - back)] != value) begin
@@ -409,12 +433,15 @@ module rtr_rx_buffer_credit_tb;
 
     for (int vc = 0; vc < 2; vc++) begin
       int  plus;
+      int  from_freed;
       int  minus;
       int  avail;
       bit  drove;
       plus  = due[slot][vc];
+      from_freed = freed_due[slot][vc];
       minus = given_up[slot][vc];
       due[slot][vc] = 0;
+      freed_due[slot][vc] = 0;
       given_up[slot][vc] = 0;
       drove = rx_credit[vc] === 1'b1;
 
@@ -433,12 +460,27 @@ module rtr_rx_buffer_credit_tb;
         fail($sformatf("VC%0d credit at edge %0d with %0d owed", vc, edge_now, avail));
       end else if (drove && minus != 0) begin
         fail($sformatf("VC%0d credit at edge %0d, where a moved flit takes one from it", vc, edge_now));
+      end else if (drove && owed[vc] < 0) begin
+        fail($sformatf("VC%0d credit at edge %0d, in debt by %0d before it", vc, edge_now, -owed[vc]));
       end else if (!drove && strict && avail >= 1 && minus == 0 && owed[vc] >= 0) begin
         fail($sformatf("VC%0d no credit at edge %0d with %0d owed", vc, edge_now, avail));
       end
       if (drove && enable_held(edge_now, 2, 1'b0)) begin
         fail($sformatf("VC%0d credit at edge %0d while enable is low", vc, edge_now));
       end
+
+      // Freed entries that pay a debt, and the end of the debt
+      if (owed[vc] >= 0 && avail < 0) begin
+        paying_free[vc] = -100;
+      end
+      if (owed[vc] < 0 && from_freed != 0 && avail - from_freed < 0) begin
+        paying_free[vc] = edge_now - 1;
+      end
+      if (owed[vc] < 0 && avail >= 0) begin
+        ended_free[vc] = paying_free[vc] > ended_free[vc] ? paying_free[vc] : ended_free[vc];
+        surplus_credits += int'(avail > 0);
+      end
+
       owed[vc] = avail - int'(drove);
       if (owed[vc] < deepest) begin
         deepest = owed[vc];
@@ -492,6 +534,7 @@ module rtr_rx_buffer_credit_tb;
   int       pop_percent = 100;
   bit [1:0] pop_allowed = 2'b11;
   bit       check_lanes = 1'b1;
+  int       popped [2] = '{0, 0};
 
   task automatic drive_pops();
     int choice;
@@ -520,7 +563,9 @@ module rtr_rx_buffer_credit_tb;
         expected_t entry;
         entry = expected[vc].pop_front();
         checked++;
+        popped[vc]++;
         due[slot_of(cycle + 2)][vc]++;
+        freed_due[slot_of(cycle + 2)][vc]++;
         if (lane_flit[vc] !== entry.data) begin
           fail($sformatf("VC%0d data %h, expected %h", vc, lane_flit[vc], entry.data));
         end
@@ -541,10 +586,60 @@ module rtr_rx_buffer_credit_tb;
   endtask
 
   // LINK PARTNER
+  // A head whose outcome is open is framed once the error event of the next edge shows it, and so
+  // is the flit sent right behind it. Heads that the error event can tell apart are all checked
+  // against their verdict at that edge.
+  typedef struct {
+    wire_flit_t flit;
+    int         sampled;
+    int         verdict;
+    int         pops [2];               // entries popped on each VC before it was sent
+  } sent_t;
+
+  typedef struct {
+    int sampled;
+    int verdict;
+  } watch_t;
+
+  sent_t  unframed [$];
+  watch_t watched [$];
+
+  task automatic read_heads();
+    bit refused;
+    refused = event_error === 1'b1;
+    while (watched.size() != 0 && watched[0].sampled + 1 < cycle) begin
+      fail($sformatf("bench: head of edge %0d never read", watched[0].sampled));
+      void'(watched.pop_front());
+    end
+    if (watched.size() != 0 && watched[0].sampled + 1 == cycle) begin
+      watch_t head;
+      head = watched.pop_front();
+      if (head.verdict == OPEN) begin
+        window_refused += int'(refused);
+        window_taken   += int'(!refused);
+        unframed[0].verdict = refused ? REFUSED : TAKEN;
+      end else if (refused && head.verdict == TAKEN) begin
+        fail($sformatf("head sampled at edge %0d refused, expected taken", head.sampled));
+      end else if (!refused && head.verdict == REFUSED) begin
+        fail($sformatf("head sampled at edge %0d taken, expected refused", head.sampled));
+      end
+    end
+    while (unframed.size() != 0 && unframed[0].verdict != OPEN) begin
+      sent_t item;
+      int    shift [2];
+      item = unframed.pop_front();
+      for (int vc = 0; vc < 2; vc++) begin
+        shift[vc] = popped[vc] - item.pops[vc];
+      end
+      frame_flit(item.flit, item.sampled, item.verdict == REFUSED, shift);
+    end
+  endtask
+
   task automatic drive_link();
     wire_flit_t flit;
     int         vc;
     int         verdict;
+    bit         head_due;
     rx_valid = 1'b0;
     if (random_traffic && outbox.size() == 0) begin
       queue_random_packet();
@@ -561,11 +656,21 @@ module rtr_rx_buffer_credit_tb;
       return;
     end
     verdict = TAKEN;
-    if (!frame_busy && flit.side[SIDE_HEAD]) begin
+    head_due = !frame_busy;
+    if (unframed.size() != 0) begin
+      head_due = unframed[$].flit.length == 1;
+      if (!head_due && flit.side[SIDE_HEAD]) begin
+        fail("bench: a head bit right behind a head whose outcome is open");
+      end
+    end
+    if (head_due && flit.side[SIDE_HEAD]) begin
       verdict = head_verdict();
-      if (verdict == OPEN) begin
-        open_waits++;
-        return;
+      if (verdict == OPEN && !head_readable(flit)) begin
+        fail("bench: a head in the window whose outcome the error event cannot show");
+        verdict = TAKEN;
+      end
+      if (head_readable(flit)) begin
+        watched.push_back('{cycle + 1, verdict});
       end
     end
     void'(outbox.pop_front());
@@ -574,7 +679,11 @@ module rtr_rx_buffer_credit_tb;
     rx_side  = flit.side;
     credits[vc]--;
     flits_sent++;
-    frame_flit(flit, verdict == REFUSED);
+    if (verdict == OPEN || unframed.size() != 0) begin
+      unframed.push_back('{flit, cycle + 1, verdict, popped});
+    end else begin
+      frame_flit(flit, cycle + 1, verdict == REFUSED, '{0, 0});
+    end
     if (flit.moved && down_after_moved != 0) begin
       down_cycle = cycle + down_after_moved;
       up_cycle = down_cycle + down_cycles;
@@ -593,6 +702,9 @@ module rtr_rx_buffer_credit_tb;
       fail("a control output is unknown after reset");
     end
     if (!reset_sync) begin
+      read_heads();
+    end
+    if (!reset_sync) begin
       events_flit  += int'(event_flit);
       events_error += int'(event_error);
       if (events_error > errors_due) begin
@@ -608,6 +720,9 @@ module rtr_rx_buffer_credit_tb;
       want_up = 1'b1;
     end
     if (rx_up && !want_up) begin
+      if (unframed.size() != 0) begin
+        fail("bench: the link went down while a head's outcome was open");
+      end
       rx_up   = 1'b0;
       credits = '{0, 0};
       frame_fillers();
@@ -725,6 +840,8 @@ module rtr_rx_buffer_credit_tb;
     wait_cycles(1);
     expected[0].delete();
     expected[1].delete();
+    unframed.delete();
+    watched.delete();
     frame_busy = 1'b0;
     wait_cycles(hold);
     reset_sync = 1'b0;
@@ -747,7 +864,9 @@ module rtr_rx_buffer_credit_tb;
   int first_refused;
   int first_headless;
   int first_late;
-  int first_waits;
+  int first_taken;
+  int first_refused_open;
+  int first_surplus;
 
   task automatic begin_case(string name);
     case_name = name;
@@ -756,7 +875,9 @@ module rtr_rx_buffer_credit_tb;
     first_refused = refused_heads;
     first_headless = headless_flits;
     first_late = late_heads;
-    first_waits = open_waits;
+    first_taken = window_taken;
+    first_refused_open = window_refused;
+    first_surplus = surplus_credits;
     deepest = 0;
     gap_percent = 0;
     if (credits[0] != VC_ENTRIES || credits[1] != VC_ENTRIES) begin
@@ -777,10 +898,10 @@ module rtr_rx_buffer_credit_tb;
 
   task automatic end_case();
     drain();
-    $display("%s: %0d moved, %0d heads refused, %0d headless, %0d late heads, deepest debt %0d, %0d heads held back, %0d flits checked, errors %0d of %0d, failures %0d",
+    $display("%s: %0d moved, %0d heads refused, %0d headless, %0d late heads, deepest debt %0d, window heads %0d taken and %0d refused, %0d surplus credits, %0d flits checked, errors %0d of %0d, failures %0d",
              case_name, moved_flits - first_moved, refused_heads - first_refused, headless_flits - first_headless,
-             late_heads - first_late, -deepest, open_waits - first_waits, checked, events_error, errors_due,
-             failures - first_failures);
+             late_heads - first_late, -deepest, window_taken - first_taken, window_refused - first_refused_open,
+             surplus_credits - first_surplus, checked, events_error, errors_due, failures - first_failures);
   endtask
 
   // Moved flit into a full head's VC. VC0 is filled to the packet's last credit and the moved
@@ -825,15 +946,29 @@ module rtr_rx_buffer_credit_tb;
   endtask
 
   // Two moved flits in a row, a VC1 packet behind the packet, refused, a VC0 packet refused whose
-  // flits pay the debt, and a VC0 packet taken after it.
+  // flits pay the debt, and a VC0 packet taken after it. The last credit of the debt is due two
+  // edges after the flit that pays it, so the sender waits for it. The second round sends a VC0
+  // packet right behind that flit, which is refused, and a VC0 packet taken after it.
   task automatic case_two_in_row();
     begin_case("two_in_row");
     pop_percent = 0;
     queue_packet(0, 8, flits(3, 4));
     queue_packet(1, 3);
     queue_packet(0, 2);
+    wait_sent();
+    wait_cycles(4);
     queue_packet(0, 3);
     expect_credits(53, 64, "after two moved flits, two refused packets and a taken one");
+    expect_counts(2, 2, 3, 0);
+    drain();
+
+    begin_case("two_in_row");
+    pop_percent = 0;
+    queue_packet(0, 8, flits(3, 4));
+    queue_packet(0, 2);
+    queue_packet(0, 3);
+    queue_packet(0, 3);
+    expect_credits(53, 64, "after a head right behind the flit whose credit ends the debt");
     expect_counts(2, 2, 3, 0);
     end_case();
   endtask
@@ -1052,6 +1187,9 @@ module rtr_rx_buffer_credit_tb;
     if (moved_flits == first_moved || refused_heads == first_refused) begin
       fail("bench: random traffic sent no moved flit or refused no head");
     end
+    if (window_taken + window_refused == first_taken + first_refused_open) begin
+      fail("bench: random traffic sent no head in the window after a debt");
+    end
     end_case();
   endtask
 
@@ -1091,6 +1229,9 @@ module rtr_rx_buffer_credit_tb;
     if (case_name == "bring-up") begin
       fail($sformatf("no case named %s", test));
     end
+    $display("FIGURE window_heads_taken %0d", window_taken);
+    $display("FIGURE window_heads_refused %0d", window_refused);
+    $display("FIGURE debt_surplus_credits %0d", surplus_credits);
     if (failures == 0) begin
       $display("PASS rtr_rx_buffer_credit_tb %s", test);
     end else begin
