@@ -1,7 +1,7 @@
 SHELL   := /bin/bash
 BUILD   ?= ../build/model
 THREADS ?= 4
-MODELS  := link_credit turn_loop
+MODELS  := link_credit link_debt turn_loop
 
 # A model that runs past five minutes has to be cut down.
 TIME_LIMIT := 300
@@ -40,7 +40,7 @@ $(MODELS): %: $(BUILD)/%
 # and the first one reported depends on the threads, so the run explores the
 # whole space without traces and keeps one count for each failed check.
 CASES  := ../tests/cases
-BROKEN := $(patsubst $(CASES)/%.patch,%,$(wildcard $(CASES)/turn_loop-*.patch $(CASES)/link_credit-*.patch))
+BROKEN := $(patsubst $(CASES)/%.patch,%,$(wildcard $(CASES)/turn_loop-*.patch $(CASES)/link_credit-*.patch $(CASES)/link_debt-*.patch))
 
 broken: $(addprefix broken-,$(BROKEN))
 

@@ -1,5 +1,8 @@
 -- SIZES
 
+-- link_debt.m is a copy with longer packets, so a change to the protocol here
+-- must be made there too.
+
 -- Packets go one or two hops in the plus direction on a ring of three. The
 -- shortest route would send a two-hop packet the other way, but every hop
 -- runs the same protocol, and forwarding needs a second hop.
