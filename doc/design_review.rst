@@ -523,8 +523,8 @@ limit of 300 cells and the timing of the head bit (CF-3).
        ``e + 2``.
      - ``+test=errors`` of both fixed revisions (a moved tail and a head in
        the next cycle), broken copy ``refusal-late`` (refusal without the
-       moved flit of the cycle before) fails it, link model variant
-       ``no-refusal``
+       moved flit of the cycle before) fails it, variant ``no-refusal`` of
+       both link models
    * - CF-2
      - The rules hold for a sender that checks the whole packet on the head's
        VC and charges each flit to the VC that it names. A VC bit changed
@@ -550,8 +550,8 @@ limit of 300 cells and the timing of the head bit (CF-3).
        VC drains, so refusals follow a faulty sender's wrong-VC flit only.
      - ``+test=errors`` (refused heads on both VCs, counted in ``RX_ERRORS``
        and ``RX_FLITS``), broken copy ``refusal-named-vc`` (refusal by the
-       head's VC only) fails it, link model (every head on a link in debt
-       refused)
+       head's VC only) fails it, both link models (every head on a link in
+       debt refused, at a debt of one and of two entries)
    * - CF-4
      - A body flit on the other VC that arrives while that VC is full reads
        as an overrun if the check uses its sideband VC.
@@ -566,7 +566,9 @@ limit of 300 cells and the timing of the head bit (CF-3).
        discards both, as the sender's counters are zero then.
      - ``+test=errors`` (the link down one and two cycles after a moved flit,
        the link down and up with a VC in debt, a core reset with a debt of
-       16), link model variant ``debt-kept`` (debt kept across a link down)
+       16), variant ``debt-kept`` of both link models (debt kept across a
+       link down), the several-entry link model (a link failure and a router
+       reset at a debt of two)
    * - CF-6
      - The plan gave the debt range as -60 to 64, and a count above 64 would
        read as a large debt that never clears.
@@ -576,7 +578,8 @@ limit of 300 cells and the timing of the head bit (CF-3).
        bits mark the debt. A count outside that range needs a flit sent
        without a credit.
      - ``+test=errors`` (a debt of 16 reached, and an assertion that no count
-       leaves -16 to 64)
+       leaves -16 to 64), the several-entry link model (debts of two and three
+       entries from the moved flits of one packet, variant ``debt-one-bit``)
    * - CF-7
      - A headless flit that meets a full VC was an overrun without a credit in
        1.0, but after a moved flit an honest sender's refused packet can meet

@@ -933,7 +933,7 @@ Model checks
 
 The link credit protocol and the turn-buffer loop are model-checked in Murphi
 (``model/``) at the smallest size at which requests collide. ``make model`` runs
-both outside CI on four threads, and each must finish within five minutes. The
+them outside CI on four threads, and each must finish within five minutes. The
 figures below are from ``make model`` at this revision.
 
 =================== ========== ======= ====== ============================================
@@ -947,6 +947,11 @@ model               states     time    result scope
                                               separate ``tx_up`` and ``rx_up`` edges,
                                               router reset, body flits sent on the wrong
                                               VC with the receiver's debt and refusal
+``link_debt.m``     844,010    96 s    pass   the same protocol on the same ring with
+                                              packets of up to four flits and buffers
+                                              of three or four entries, so that the
+                                              moved flits of one packet leave a debt of
+                                              two or three entries
 ``turn_loop.m``     1,270,237  80 s    pass   one turn buffer of depth 3 or 4, with and
                                               without the reserve and its fairness hold,
                                               the injection source and two two-entry turn
@@ -956,7 +961,7 @@ model               states     time    result scope
                                               any two cycles
 =================== ========== ======= ====== ============================================
 
-The link model checks that credits, flits in flight, occupied entries and
+The link models check that credits, flits in flight, occupied entries and
 pending fillers of a VC never exceed its buffer by more than its debt (see
 below), that they equal the buffer plus the debt while a link is up, that every
 flit of an undamaged packet is delivered once and in order, and that after the
@@ -975,7 +980,7 @@ waiting source is therefore served whenever the consumer pops.
 Body flits on the wrong VC
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The link model also contains the receive rule of revisions 1.1 and 2.1 for a
+The link models also contain the receive rule of revisions 1.1 and 2.1 for a
 body flit whose VC bit differs from its head's (review row E-1, which the 1.0
 revisions keep). A faulty sender may put any body flit on the other VC, and it
 then spends a credit of that VC, as a real sender does. It still spends only
@@ -1007,10 +1012,35 @@ run entries   packets faults wrong-VC flits
 4   2         1       2      0
 === ========= ======= ====== ===============
 
-A packet has at most one body flit in the model and no head is taken on a link
-in debt, so a debt never exceeds one entry there. Debts of several entries,
-from several wrong-VC flits in one packet, are left to the ``errors`` run of the
-bench. The properties of this part are:
+No head is taken on a link in debt, so a debt comes from the moved flits of
+one packet. A packet has at most one body flit in ``link_credit.m``, and a debt
+there never exceeds one entry. ``link_debt.m`` has the same rules and
+properties with packets of up to four flits, in three runs:
+
+=== ========= ======= ====== ===============
+run entries   packets faults wrong-VC flits
+=== ========= ======= ====== ===============
+0   3         2       0      2
+1   3         1       1      2
+2   4         1       0      3
+=== ========= ======= ====== ===============
+
+A run injects no packet longer than its buffer, as the design's 64 entries and
+17 flits ensure. Run 0 refuses heads while a VC owes two entries, run 1 clears
+a debt of two by a link failure or a router reset, and run 2 reaches a debt of
+three. The larger runs that we tried did not fit:
+
+* Two packets of three flits with a fault, or three such packets with two
+  wrong-VC flits, had not finished after ten minutes without the liveness
+  check.
+* Two packets of four flits with three wrong-VC flits had passed 5,300,000
+  states after five minutes without the liveness check.
+* One packet of four flits with a fault and three wrong-VC flits passed alone
+  (1,789,828 states in 203 s), which with the runs above exceeds five minutes.
+
+Debts above three, a refusal at a debt of three and a debt of three across a
+link failure are therefore left to the ``errors`` run of the bench, which
+reaches a debt of 16. The properties of both link models are:
 
 * For every VC of a link that is up, the sender's counter, the flits in flight,
   the flits held and the pending fillers add up to the buffer plus the debt. In
@@ -1030,12 +1060,15 @@ Four covers must each be reached, because the checker reports a cover that is
 never reached as an error. In the run above they were reached in these numbers
 of states: a VC in debt (77,496), a sender holding credits for entries that are
 not free (65,482), the rest of a refused packet arriving headless (39,768), and
-a wrong-VC flit held while its link is down (462).
+a wrong-VC flit held while its link is down (462). ``link_debt.m`` has three
+more covers, which it reached in these numbers of states: a head waiting on a
+link that owes two entries (618), a link failing while a VC owes two entries
+(240) and a VC owing three entries (48).
 
 Results
 ^^^^^^^
 
-Both models pass with no counterexample, and each of eleven broken variants
+The three models pass with no counterexample, and each of eleven broken variants
 from the first version of the models (no credit check, advertising before the
 fillers are in, no dateline switch, no sender discard, no fillers, a grant
 without the free check, a grant hiding a late pop, no packet lock, fixed
@@ -1065,6 +1098,9 @@ design rests on are:
   VC for each credit of debt, and the right number on the other VC. The
   counters are exact again once the wrong-VC flits have left, without a link
   down and up. With the refusal no overrun is reachable.
+* The same holds at debts of two and three entries. A receiver that keeps the
+  debt as one bit, set by a moved flit and cleared by one freed entry, passes
+  ``link_credit.m`` (1,373,111 states, no error) and fails ``link_debt.m``.
 * Without the refusal, the shortest overrun takes three flits. Node 0 sends a
   two-flit packet to node 1 on VC1 (the dateline link) with its body on VC0,
   which fills VC1 of the receiver and leaves the sender one VC1 credit. A
@@ -1078,18 +1114,19 @@ layer drops credits in flight on a failure), resets that last several cycles,
 ``ENABLE`` (which only delays credits), register writes under traffic other
 than ``INJ_RESERVE``, four-source turn buffers and depths 5 and 6.
 
-Of the faulty senders the link model has only wrong-VC body flits, at most one
-or two in a run. It leaves out senders that overrun their credits, bad-length
+Of the faulty senders the link models have only wrong-VC body flits, at most
+three in a run. They leave out senders that overrun their credits, bad-length
 heads and a head bit inside a packet, which the ``errors`` run of the bench
 covers. Because credits return at once, every wrong-VC flit puts its VC in
-debt in the model. In the design a wrong-VC flit can lower owed credits that
+debt in the models. In the design a wrong-VC flit can lower owed credits that
 have not yet left, and the VC then stays out of debt and takes the next head.
 Such a head has room by the sender's cut-through check, as every head without
-debt does in the model, but the model does not check that case itself. A fault
-and a wrong-VC flit meet only in run 3, with one packet, so a refusal across a
-link failure is not checked. Two packets with one fault and one wrong-VC flit
-came to 2,058,141 states in 79 s in a trial run before the liveness check,
-which would not fit in five minutes with the other runs.
+debt does in the models, but they do not check that case themselves. A fault
+and a wrong-VC flit meet only in run 3 of ``link_credit.m`` and run 1 of
+``link_debt.m``, each with one packet, so a refusal across a link failure is
+not checked. In ``link_credit.m`` two packets with one fault and one wrong-VC
+flit came to 2,058,141 states in 79 s in a trial run before the liveness
+check, which would not fit in five minutes with the other runs.
 
 The turn model has one turn buffer and one injection register, so it leaves out
 the host buffer behind that register and the other turn buffers that share it.
@@ -1133,7 +1170,7 @@ states, which were not analysed further because the variants are wrong by
 construction. Each of these counterexamples is a case of the ECO's bench runs
 (see Bench runs of the ECO).
 
-The five variants of the wrong-VC rule break the link model:
+The five variants of the wrong-VC rule break ``link_credit.m``:
 
 ========================================== ====================================== ============
 variant                                    check that fails                       error states
@@ -1157,6 +1194,31 @@ head's VC or let a credit leave in debt also leave the sender short of credits
 on a VC, which the checker reports as stuck states (479 and 115). The variant
 that keeps the debt over a link failure also breaks the debt bound (240 error
 states).
+
+The same five variants break ``link_debt.m``, as do a debt kept as one bit and
+a reach check that adds the invariant that no VC owes three entries. The seven
+runs took 5 minutes 20 seconds one at a time on four threads.
+
+========================================== ====================================== ============
+variant                                    check that fails                       error states
+========================================== ====================================== ============
+rule of revision 1.0 (no debt, no refusal) credits exceed free entries only by    55,040
+                                           the debt
+no refusal of heads in debt                flit overran its credits               2,020
+moved credit returned on the head's VC     credit beyond buffer size              26,962
+a credit leaves on a VC in debt            credits exceed free entries only by    79,444
+                                           the debt
+debt kept when ``rx_up`` falls             no credit is lost while a link is up   3,024
+debt kept as one bit                       credits exceed free entries only by    9,672
+                                           the debt
+reach check                                no VC owes three entries               48
+========================================== ====================================== ============
+
+The reach check fails in the 48 states of the cover of a debt of three, which
+shows the largest debt that the model reaches. As in ``link_credit.m``, the
+variants that move the credit or let it leave in debt report stuck states (742
+and 415), and the variant that keeps the debt also breaks the debt bound (4,860
+error states).
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
