@@ -956,18 +956,20 @@ module rtr_cfg_tb;
     logic [3:0]  strobe;
     logic [31:0] expected;
     int          target;
-    for (int pass = 0; pass < 3; pass++) begin
+    // Passes 0 to 2 take a random counter; pass 3 takes INJ_ERRORS, whose
+    // event in revisions 1.1 and 2.1 also comes from a bad-length head.
+    for (int pass = 0; pass < 4; pass++) begin
       for (int offset = -2; offset <= 2; offset++) begin
-        target = $urandom_range(COUNTERS - 1);
+        target = (pass == 3) ? register_index(REG_INJ_ERRORS) : $urandom_range(COUNTERS - 1);
         value  = $urandom;
-        strobe = (pass == 0) ? 4'hF : 4'($urandom_range(1, 15));
+        strobe = (pass == 0 || pass == 3) ? 4'hF : 4'($urandom_range(1, 15));
         quiet(2);
         event_offset   = offset;
         event_on_write = 27'(1) << target;
         write_register(target, value, strobe);
         quiet(2);
         read_register(target);
-        if (pass == 0) begin
+        if (pass == 0 || pass == 3) begin
           expected = (offset >= 0) ? value + 1 : value;
           checks++;
           if (model[target] !== expected)
