@@ -627,6 +627,23 @@ limit of 300 cells and the timing of the head bit (CF-3).
        refused, and a sender must treat its packet as possibly lost.
      - ``make buffers-credit`` (heads in that window accepted either way, with
        the packet delivered whole or dropped whole)
+   * - CF-12
+     - A flit with the head bit inside a refused packet that names the other
+       VC than the packet, once the debt is paid, is taken as a head on the VC
+       that it names (a late head). The sender has charged the flits behind
+       it to the packet's VC, but the router frames them as the late head's
+       body flits, moved into the late head's VC. Where that VC has fewer
+       free entries than the late head's length, those flits overrun it,
+       although the sender spent only the credits it held, and the sender's
+       count of that VC stays below its free entries after the drain (62
+       against 64 in the unit case). Found by reading the interface note
+       after the release run of revisions 1.1 and 2.1.
+     - medium
+     - None in revisions 1.1 and 2.1, whose layouts keep it; the interface
+       and integration notes state it. A later revision could drop a refused
+       packet by its head's length, so that no late head exists.
+     - ``make buffers-credit`` runs the unit case ``late_head_other_vc`` as a
+       listed miss; it fails (two flits overrun VC1)
 
 Findings on release 1.0
 -----------------------

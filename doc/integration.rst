@@ -129,10 +129,16 @@ pins when the flit leaves the buffer at once.
 
 In revisions 1.1 and 2.1 a body flit on the wrong VC leaves the credits exact
 once the flits of its packet have left, with no action from software, and a
-sender that spends only the credits it holds cannot overrun a VC. While a VC
-of a link owes credits for such flits, the link refuses every head, and the
-refused packets are counted in ``RX_ERRORS``. The interface note of those
-revisions gives the rules. A flit sent without a credit still leaves the
+sender that spends only the credits it holds cannot overrun a VC through it.
+While a VC of a link owes credits for such flits, the link refuses every head,
+and the refused packets are counted in ``RX_ERRORS``. The interface note of
+those revisions gives the rules. One case is a known fault of both revisions
+(review row CF-12): a flit with the head bit on the other VC inside a refused
+packet, taken as a late head once the debt is paid, can overrun its VC, and the
+link's traffic is then undefined until a core reset. It needs a sender that
+sends wrong-VC body flits and then a head bit inside a packet; a chip whose
+link layers can send both must reset the core after ``RX_ERRORS`` grows on
+such a link. A flit sent without a credit still leaves the
 link's credits undefined until the link goes down and up or the core is reset.
 In the 1.0 revisions a body flit on the wrong VC moves one credit between the
 VCs, and the link must be taken down and up again after ``RX_ERRORS`` grows.

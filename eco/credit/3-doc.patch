@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 36a64ae..bbb0123 100644
+index a86d13e..cc2628c 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -245,8 +245,9 @@ Interface error cases
@@ -49,7 +49,7 @@ index 36a64ae..bbb0123 100644
  Closure review
  --------------
 diff --git a/doc/interface.rst b/doc/interface.rst
-index eb86fda..7a8952c 100644
+index eb86fda..4e76d28 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -144,11 +144,13 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
@@ -71,7 +71,7 @@ index eb86fda..7a8952c 100644
  * **Transmit side.** The router's counters are zero after a core reset and
    while ``tx_<link>_up`` is low, and ``tx_<link>_credit`` is ignored then.
    Each credit pulse adds one. A head is sent on a VC only when that VC's
-@@ -178,44 +180,95 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
+@@ -178,44 +180,111 @@ free entries of that VC in the receiver's buffer (64 entries a VC).
    A flit without the head bit where a head is expected is dropped. It takes no
    buffer entry, adds one to ``RX_ERRORS`` and one to ``RX_FLITS``, and its
    credit is returned on the VC of its sideband like that of a freed entry,
@@ -103,7 +103,8 @@ index eb86fda..7a8952c 100644
 +* a head refused because its VC is in debt. The head and the rest of its
 +  packet are dropped (see below);
 +* a flit that needs an entry of a VC with none free (the sender overran its
-+  credits). A body flit needs an entry of its head's VC, whatever its VC bit.
++  credits, or the flits behind a late head, see `Body flits on the other
++  VC`_). A body flit needs an entry of its head's VC, whatever its VC bit.
 +  The flit is dropped, and traffic on that link is undefined until the next
 +  core reset;
  * a packet completed with fillers after the link went down.
@@ -176,8 +177,23 @@ index eb86fda..7a8952c 100644
 +
 +A headless flit takes no entry, so its credit is returned also when its VC is
 +full, which a sender can meet while the VC is in debt. Only a flit that is kept
-+can overrun a VC, so a sender that spends only the credits it holds never
-+overruns one, whatever moved flits it sent before.
++can overrun a VC, so a sender that spends only the credits it holds overruns
++none through the moved flits behind the heads that it sent. It can overrun one
++through a late head, a known fault of revisions 1.1 and 2.1 (review row CF-12):
++
++* Once no VC is in debt, a flit with the head bit inside a refused packet is
++  taken as a head on the VC of its sideband, and the flits behind it are
++  framed against its length.
++* If it names the other VC than its refused packet, the sender has charged
++  the flits behind it to the packet's VC, while the router keeps them as the
++  late head's body flits, moved flits on the late head's VC.
++* Where the late head's VC has fewer free entries than those flits, they
++  overrun it as above: each is dropped and counts one error, traffic on the
++  link is undefined until the next core reset, and the sender's count of that
++  VC stays below its free entries.
++
++Only a sender that sends moved flits and then a head bit on the other VC
++inside a packet meets this case.
 +
 +While the link is closed each VC owes its free entries, which clears any debt
 +and discards credits due from flits taken before it closed. A core reset sets
@@ -193,7 +209,7 @@ index eb86fda..7a8952c 100644
  
  Injection port
  --------------
-@@ -230,7 +283,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
+@@ -230,7 +299,8 @@ without gaps. A host that leaves gaps only delays traffic behind it.
  ``inj_ready`` is low while ``ENABLE`` is 0 (see `Router enable`_).
  
  ``inj_type`` is checked against the framing, and each mismatch adds one to
@@ -203,7 +219,7 @@ index eb86fda..7a8952c 100644
  flit without the head bit where a head is expected is dropped. It takes no
  queue entry, adds one to ``INJ_ERRORS`` and counts in ``INJ_FLITS`` like any
  transfer. This removes the rest of a packet that a host goes on with after a
-@@ -250,9 +304,8 @@ bit starts a new packet.
+@@ -250,9 +320,8 @@ bit starts a new packet.
  ======================== ========================================= =========================================
  outcome                  receive link                              injection port
  ======================== ========================================= =========================================
@@ -215,7 +231,7 @@ index eb86fda..7a8952c 100644
  each following flit      dropped, one in ``RX_ERRORS`` and one in  dropped, one in ``INJ_ERRORS`` and one in
  without the head bit     ``RX_FLITS``, its credit returned on the  ``INJ_FLITS``
                           VC of its sideband
-@@ -260,11 +313,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
+@@ -260,11 +329,12 @@ credit of the head       returned on its VC when it leaves the     none (the por
                           buffer
  ======================== ========================================= =========================================
  
@@ -233,7 +249,7 @@ index eb86fda..7a8952c 100644
  
  Ejection port
  -------------
-@@ -420,7 +474,7 @@ offset   name             access reset       contents
+@@ -420,7 +490,7 @@ offset   name             access reset       contents
  0x160    EJ_FLITS         RW     0           flits taken on the ejection port
  0x180    RX_ERRORS[0..7]  RW     0           protocol errors on each receive
                                               link, at 0x180 + 4 * link
@@ -243,7 +259,7 @@ index eb86fda..7a8952c 100644
  
  Responses:
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 25eb20a..560b560 100644
+index 50078d0..56b36e8 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -116,7 +116,10 @@ A credit is returned for each flit that leaves the buffer. The credit of a flit
@@ -275,3 +291,14 @@ index 25eb20a..560b560 100644
  ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                       duplication, order kept.
  ``axi``              every register, response, strobe and the write-before-read
+@@ -1117,7 +1122,9 @@ than ``INJ_RESERVE``, four-source turn buffers and depths 5 and 6.
+ Of the faulty senders the link models have only wrong-VC body flits, at most
+ three in a run. They leave out senders that overrun their credits, bad-length
+ heads and a head bit inside a packet, which the ``errors`` run of the bench
+-covers. Because credits return at once, every wrong-VC flit puts its VC in
++covers. Neither the models nor the ``errors`` run send a head bit on the other
++VC inside a refused packet into a VC with too little room, which overruns it
++(review row CF-12). Because credits return at once, every wrong-VC flit puts its VC in
+ debt in the models. In the design a wrong-VC flit can lower owed credits that
+ have not yet left, and the VC then stays out of debt and takes the next head.
+ Such a head has room by the sender's cut-through check, as every head without
