@@ -1164,6 +1164,26 @@ module rtr_rx_buffer_credit_tb;
     end_case();
   endtask
 
+  // A late head that names the other VC than its refused packet, into a VC with one free entry.
+  // The sender charges the late head to the VC that it names and the flits behind it to their
+  // packet's VC, while the receiver frames those flits as the late head's body flits, moved into
+  // its VC. A sender that spends only the credits it holds must not overrun that VC, and its
+  // counts must equal the free entries again after the drain. This case is not in 'all': the
+  // interface note's rules of revisions 1.1 and 2.1 do not meet it (listed in signoff/pending).
+  task automatic case_late_head_other_vc();
+    begin_case("late_head_other_vc");
+    pop_percent = 0;
+    repeat (3) queue_packet(1, MAX_LENGTH);
+    queue_packet(1, 12);
+    expect_credits(64, 1, "VC1 holding 63 flits");
+    queue_packet(0, 4, flits(2, 2));
+    expect_credits(61, 1, "VC0 in debt by 1 after a flit moved from it");
+    queue_packet(0, 8, flits(4, 4), 4, 3);
+    wait_sent();
+    expect_counts(1 + 2, 1, 3 + 1, 1);
+    end_case();
+  endtask
+
   // Random traffic whose body flits name the other VC at random, with consumer stalls on one or
   // both VCs and enable cleared for a while in some rounds.
   task automatic case_random();
@@ -1225,6 +1245,7 @@ module rtr_rx_buffer_credit_tb;
     if (test == "all" || test == "refused") case_refused();
     if (test == "all" || test == "late_head") case_late_head();
     if (test == "all" || test == "random") case_random();
+    if (test == "late_head_other_vc") case_late_head_other_vc();
 
     if (case_name == "bring-up") begin
       fail($sformatf("no case named %s", test));
