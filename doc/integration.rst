@@ -275,8 +275,9 @@ scan ports 68.271 / 72.075   35.909 / 41.899 16.808 / 73.351   35.910 / 43.258
 model      63.090 / 88.335   10.602 / 10.602 16.808 / 91.888   14.274 / 14.274
 ========== ================= =============== ================= ===============
 
-On the final layouts of revisions 1.1 and 2.1 from run 011 (``14c9b69``)
-every mode passed too:
+On the final layouts of revisions 1.1 and 2.1 every mode passed too, with the
+same figures from run 011 (``14c9b69``) and from the release run 012
+(``37b5b20``):
 
 ========== ================= =============== ================= ===============
 mode       1.1 setup         1.1 hold        2.1 setup         2.1 hold

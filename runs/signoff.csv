@@ -16,6 +16,25 @@ rtr_core,setup_slack_ns,0.07363
 rtr_core,synth_cells,83570
 rtr_core,timed_endpoints,134728
 rtr_core,wire_length_um,1.62077e+06
+rtr_core-credit,bench_axi_compared_cycles,3182
+rtr_core-credit,bench_latency_margin_cycles,2
+rtr_core-credit,bench_min_flits_per_kcycle,1000
+rtr_core-credit,bench_shared_lanes_flits_per_kcycle,1000
+rtr_core-credit,bench_starved_lane_flits_per_kcycle,1000
+rtr_core-credit,cell_area_um2,18505.6
+rtr_core-credit,core_area_um2,62484.4
+rtr_core-credit,die_area_um2,68596.5
+rtr_core-credit,eco_cells_added_or_moved,269
+rtr_core-credit,excepted_endpoints,8
+rtr_core-credit,exceptions,7
+rtr_core-credit,hold_slack_ns,0.012215
+rtr_core-credit,max_delays_ns,3
+rtr_core-credit,period_ns,1
+rtr_core-credit,power_mw,90.4126
+rtr_core-credit,setup_slack_ns,0.021227
+rtr_core-credit,synth_cells,83551
+rtr_core-credit,timed_endpoints,134792
+rtr_core-credit,wire_length_um,1.62427e+06
 rtr_core-eco,bench_latency_margin_cycles,2
 rtr_core-eco,bench_min_flits_per_kcycle,1000
 rtr_core-eco,bench_shared_lanes_flits_per_kcycle,1000
@@ -34,3 +53,22 @@ rtr_core-eco,setup_slack_ns,0.030804
 rtr_core-eco,synth_cells,83046
 rtr_core-eco,timed_endpoints,134732
 rtr_core-eco,wire_length_um,1.62326e+06
+rtr_core-eco-credit,bench_axi_compared_cycles,3227
+rtr_core-eco-credit,bench_latency_margin_cycles,2
+rtr_core-eco-credit,bench_min_flits_per_kcycle,1000
+rtr_core-eco-credit,bench_shared_lanes_flits_per_kcycle,1000
+rtr_core-eco-credit,bench_starved_lane_flits_per_kcycle,1000
+rtr_core-eco-credit,cell_area_um2,18511.7
+rtr_core-eco-credit,core_area_um2,62484.4
+rtr_core-eco-credit,die_area_um2,68596.5
+rtr_core-eco-credit,eco_cells_added_or_moved,266
+rtr_core-eco-credit,excepted_endpoints,8
+rtr_core-eco-credit,exceptions,7
+rtr_core-eco-credit,hold_slack_ns,0.012186
+rtr_core-eco-credit,max_delays_ns,3
+rtr_core-eco-credit,period_ns,1
+rtr_core-eco-credit,power_mw,90.1108
+rtr_core-eco-credit,setup_slack_ns,0.020116
+rtr_core-eco-credit,synth_cells,83309
+rtr_core-eco-credit,timed_endpoints,134796
+rtr_core-eco-credit,wire_length_um,1.62676e+06

@@ -24,4 +24,6 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
                            revisions    +30.8
 011   2026-12-21 ec4af73  ECO GDS, 1.1 +21.2 /      0         +12.2     n/a        0        n/a        ``011-credit-eco``
                            and 2.1      +20.1
+012   2026-12-21 37b5b20  make signoff +21.2 /      0         +12.2     n/a        0        n/a        ``012-release-1.1``
+                           1.1 and 2.1  +20.1
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
