@@ -140,39 +140,47 @@ eco-credit2-bench eco-credit2-broken: CREDIT_SRC = build/eco_credit/src
 eco-credit-bench eco-credit-broken: build/credit/src.done
 eco-credit2-bench eco-credit2-broken: build/eco_credit/src.done
 
+define run_credit_bench
+@mkdir -p $(CREDIT_SRC)/../bench
+@failed=""; \
+for run in $(call credit_design,["bench"]["plusargs"]); do \
+  name=$${run#+test=}; \
+  (cd $(CREDIT_SRC) && $(credit_sim) $$run +period_ns=1.0) > $(CREDIT_SRC)/../bench/$$name.log 2>&1; \
+  if grep -v '^FIGURE' $(CREDIT_SRC)/../bench/$$name.log | tail -1 | grep -qx 'BENCH PASS'; then \
+    echo "pass $$name $$(grep '^FIGURE' $(CREDIT_SRC)/../bench/$$name.log | tr '\n' ' ')"; \
+  else \
+    echo "FAIL $$name, see $(CREDIT_SRC)/../bench/$$name.log"; failed="$$failed $$name"; \
+  fi; \
+done; \
+test -z "$$failed"
+endef
+
+define run_credit_broken
+@mkdir -p $(CREDIT_SRC)/../broken
+@test -n "$(CREDIT_BROKEN)" || { echo "FAIL no broken copy in tests/cases"; exit 1; }
+@failed=""; \
+for case in $(CREDIT_BROKEN); do \
+  name=$$(basename $$case .patch); name=$${name#credit_bench-}; \
+  run=$$(sed -n 's/^Run: //p' $$case); expect=$$(sed -n 's/^Expect: //p' $$case); \
+  copy=$(CREDIT_SRC)/../broken/$$name; \
+  rm -rf $$copy; cp -r $(CREDIT_SRC) $$copy; \
+  if ! patch -s -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case; then \
+    echo "FAIL $$name: patch does not apply"; failed="$$failed $$name"; continue; \
+  fi; \
+  (cd $$copy && $(credit_sim) +test=$$run +period_ns=1.0) > $$copy/$$run.log 2>&1; \
+  if grep -q -x 'BENCH PASS' $$copy/$$run.log; then \
+    echo "FAIL $$name: $$run passes"; failed="$$failed $$name"; \
+  elif grep -q -F "$$expect" $$copy/$$run.log; then \
+    echo "pass $$name: $$run fails with \"$$(grep -m1 -F "$$expect" $$copy/$$run.log)\""; \
+  else \
+    echo "FAIL $$name: \"$$expect\" not printed, see $$copy/$$run.log"; failed="$$failed $$name"; \
+  fi; \
+done; \
+test -z "$$failed"
+endef
+
 eco-credit-bench eco-credit2-bench:
-	@mkdir -p $(CREDIT_SRC)/../bench
-	@failed=""; \
-	for run in $(call credit_design,["bench"]["plusargs"]); do \
-	  name=$${run#+test=}; \
-	  (cd $(CREDIT_SRC) && $(credit_sim) $$run +period_ns=1.0) > $(CREDIT_SRC)/../bench/$$name.log 2>&1; \
-	  if grep -v '^FIGURE' $(CREDIT_SRC)/../bench/$$name.log | tail -1 | grep -qx 'BENCH PASS'; then \
-	    echo "pass $$name $$(grep '^FIGURE' $(CREDIT_SRC)/../bench/$$name.log | tr '\n' ' ')"; \
-	  else \
-	    echo "FAIL $$name, see $(CREDIT_SRC)/../bench/$$name.log"; failed="$$failed $$name"; \
-	  fi; \
-	done; \
-	test -z "$$failed"
+	$(run_credit_bench)
 
 eco-credit-broken eco-credit2-broken:
-	@mkdir -p $(CREDIT_SRC)/../broken
-	@test -n "$(CREDIT_BROKEN)" || { echo "FAIL no broken copy in tests/cases"; exit 1; }
-	@failed=""; \
-	for case in $(CREDIT_BROKEN); do \
-	  name=$$(basename $$case .patch); name=$${name#credit_bench-}; \
-	  run=$$(sed -n 's/^Run: //p' $$case); expect=$$(sed -n 's/^Expect: //p' $$case); \
-	  copy=$(CREDIT_SRC)/../broken/$$name; \
-	  rm -rf $$copy; cp -r $(CREDIT_SRC) $$copy; \
-	  if ! patch -s -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case; then \
-	    echo "FAIL $$name: patch does not apply"; failed="$$failed $$name"; continue; \
-	  fi; \
-	  (cd $$copy && $(credit_sim) +test=$$run +period_ns=1.0) > $$copy/$$run.log 2>&1; \
-	  if grep -q -x 'BENCH PASS' $$copy/$$run.log; then \
-	    echo "FAIL $$name: $$run passes"; failed="$$failed $$name"; \
-	  elif grep -q -F "$$expect" $$copy/$$run.log; then \
-	    echo "pass $$name: $$run fails with \"$$(grep -m1 -F "$$expect" $$copy/$$run.log)\""; \
-	  else \
-	    echo "FAIL $$name: \"$$expect\" not printed, see $$copy/$$run.log"; failed="$$failed $$name"; \
-	  fi; \
-	done; \
-	test -z "$$failed"
+	$(run_credit_broken)

@@ -23,10 +23,10 @@ proc read_constraints {{free_scan_enable 1}} {
     } $query]
   }
   set failed [catch {
-    read_sdc constraints/rtr_core_func.sdc
+    read_sdc $::sdc_dir/rtr_core_func.sdc
     if {$free_scan_enable} {
       unset_case_analysis [get_ports {scan_en scan_in*}]
-      read_sdc constraints/rtr_core_scan.sdc
+      read_sdc $::sdc_dir/rtr_core_scan.sdc
     }
   } message]
   foreach query $queries {

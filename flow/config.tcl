@@ -9,6 +9,9 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 # Runs repeat exactly only at a fixed thread count.
 set threads 8
+# A revision made by an ECO is timed with the constraints of its patched copy.
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)]} { set sdc_dir $::env(SDC_DIR) }
 
 # LIBRARIES
 # Slow corner, LVT and RVT. SLVT stays out, which keeps it far under its 25% share. The SRAM view

@@ -28,7 +28,7 @@ read_spef $views/${design}_$corner.spef
 set model_sdc $build_dir/views_model_$corner
 file mkdir $model_sdc
 foreach name {rtr_core_func rtr_core_common} {
-  set in [open constraints/$name.sdc]
+  set in [open $sdc_dir/$name.sdc]
   set text [join [lmap line [split [read $in] \n] {
     expr {[string match set_driving_cell* $line] ? [continue] : $line}
   }] \n]
@@ -169,28 +169,28 @@ puts $slack_file "mode,setup_ps,hold_ps,port_setup_ps,port_hold_ps"
 
 # The timing model's own copies, as read above.
 foreach name {rtr_core_func rtr_core_common} {
-  resolve_sdc $model_sdc/$name.sdc $views/model/$name.sdc "constraints/$name.sdc without set_driving_cell"
+  resolve_sdc $model_sdc/$name.sdc $views/model/$name.sdc "$sdc_dir/$name.sdc without set_driving_cell"
 }
 puts $slack_file [join [list model {*}[worst_slacks]] ,]
 
 # Each mode in a mode of its own, which drops the one before.
 set_mode func
-read_sdc constraints/rtr_core_func.sdc
-resolve_sdc constraints/rtr_core_func.sdc $views/sdc/rtr_core_func.sdc
-resolve_sdc constraints/rtr_core_common.sdc $views/sdc/rtr_core_common.sdc
+read_sdc $sdc_dir/rtr_core_func.sdc
+resolve_sdc $sdc_dir/rtr_core_func.sdc $views/sdc/rtr_core_func.sdc
+resolve_sdc $sdc_dir/rtr_core_common.sdc $views/sdc/rtr_core_common.sdc
 puts $slack_file [join [list func {*}[worst_slacks]] ,]
 
 set_mode shift
-read_sdc constraints/rtr_core_shift.sdc
-resolve_sdc constraints/rtr_core_shift.sdc $views/sdc/rtr_core_shift.sdc
+read_sdc $sdc_dir/rtr_core_shift.sdc
+resolve_sdc $sdc_dir/rtr_core_shift.sdc $views/sdc/rtr_core_shift.sdc
 puts $slack_file [join [list shift {*}[worst_slacks]] ,]
 
 # The scan SDC is read after the functional one with scan_en and scan_in freed, as the layout
 # reads it.
 set_mode scan
-read_sdc constraints/rtr_core_func.sdc
+read_sdc $sdc_dir/rtr_core_func.sdc
 unset_case_analysis [get_ports {scan_en scan_in*}]
-read_sdc constraints/rtr_core_scan.sdc
-resolve_sdc constraints/rtr_core_scan.sdc $views/sdc/rtr_core_scan.sdc
+read_sdc $sdc_dir/rtr_core_scan.sdc
+resolve_sdc $sdc_dir/rtr_core_scan.sdc $views/sdc/rtr_core_scan.sdc
 puts $slack_file [join [list scan {*}[worst_slacks]] ,]
 close $slack_file

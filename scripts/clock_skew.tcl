@@ -16,7 +16,7 @@ foreach lib [expr {$corner eq "ss" ? $liberty_files : $fast_liberty_files}] {
 }
 read_def $::env(SKEW_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/rtr_core_func.sdc
+read_sdc $sdc_dir/rtr_core_func.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
