@@ -22,7 +22,9 @@ RTL ?= $(call design,["files"])
 BENCH_TOP = $(call design,["bench"]["top"])
 BENCH_FILES = $(call design,["bench"]["files"])
 BENCH_ARGS = $(firstword $(call design,["bench"]["plusargs"]))
-SDC = $(wildcard constraints/*.sdc)
+# A revision made from patched sources is laid out with the constraints of its copy.
+export SDC_DIR ?= constraints
+SDC = $(wildcard $(SDC_DIR)/*.sdc)
 SYNTH_SDC = constraints/rtr_core_func.sdc constraints/rtr_core_common.sdc
 FLOW = flow/config.tcl flow/common.tcl $(SDC)
 LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -186,12 +188,33 @@ include eco_reserve.mk
 # CREDIT FIX ECO
 include eco_credit.mk
 
+# REPAIRS
+include eco_repair.mk
+
 # SIGN-OFF
-# Release 1.1: both fixed revisions from the sources. The released layouts of 1.0 are built on the
-# way, then the credit fix on each of them, its sign-off run, its bench runs and broken copies in
-# the simulator, and the project's own checks on its final layout. With make -j 2 the two sign-off runs go side by side.
-.PHONY: signoff signoff-credit signoff-eco-credit signoff-credit-run signoff-eco-credit-run
-signoff: signoff-credit signoff-eco-credit
+# Release 1.2: both repaired revisions from the sources. Revision 1.2 is a new run of the flow on
+# its sources and revision 2.2 the reserve ECO on its layout. Each gets its sign-off run, its bench
+# runs and broken copies in the simulator, the project's own checks on its final layout and its
+# hand-off views. With make -j 2 the two sign-off runs go side by side.
+.PHONY: signoff signoff-repair signoff-eco-repair signoff-repair-run signoff-eco-repair-run
+signoff: signoff-repair signoff-eco-repair
+
+signoff-repair: signoff-repair-run
+	$(MAKE) -k eco-repair-checks eco-repair-views eco-repair-bench eco-repair-broken
+
+signoff-eco-repair: signoff-eco-repair-run
+	$(MAKE) -k eco-repair2-checks eco-repair2-views eco-repair2-bench eco-repair2-broken
+
+signoff-repair-run: eco-repair build/repair/src.done
+	$(SIGNOFF) run signoff/$(TOP)_repair.toml -j $(SIGNOFF_JOBS) --record --out $(REPAIR_BASE_DIR)/signoff
+
+signoff-eco-repair-run: eco-repair2 build/eco_repair/src.done
+	$(SIGNOFF) run signoff/$(TOP)_eco_repair.toml -j $(SIGNOFF_JOBS) --record --out $(REPAIR_ECO_DIR)/signoff
+
+# Release 1.1: the credit fix on each 1.0 layout, its sign-off run, bench runs, broken copies and
+# own checks.
+.PHONY: signoff-1.1 signoff-credit signoff-eco-credit signoff-credit-run signoff-eco-credit-run
+signoff-1.1: signoff-credit signoff-eco-credit
 
 signoff-credit: signoff-credit-run
 	$(MAKE) -k eco-credit-checks eco-credit-bench eco-credit-broken
