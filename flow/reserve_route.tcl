@@ -46,17 +46,24 @@ global_route -start_incremental
 source $build_dir/patch.tcl
 global_connect
 
-# Every net that the patch made has one driver and a load.
+# Every net that the patch made has one driver and a load. A copied full adder can use only one of
+# its two outputs, and the other output's net is then taken off.
 set prefixes [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "reserve_eco"}]
 foreach net [$block getNets] {
   if {1 ni [lmap prefix $prefixes { string match ${prefix}_net_* [$net getName] }]} continue
-  set drivers 0
+  set drivers {}
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { incr drivers } else { incr loads }
+    if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm } else { incr loads }
   }
-  if {$drivers != 1 || $loads == 0} {
-    error "eco: net [$net getName] has $drivers drivers and $loads loads"
+  if {[llength $drivers] == 1 && $loads == 0 && [[[lindex $drivers 0] getMTerm] getName] in {CON SN}} {
+    [lindex $drivers 0] disconnect
+    set patched_nets [lsearch -all -inline -exact -not $patched_nets $net]
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {[llength $drivers] != 1 || $loads == 0} {
+    error "eco: net [$net getName] has [llength $drivers] drivers and $loads loads"
   }
 }
 legalize $base_cells
