@@ -3,20 +3,22 @@ Integration notes
 
 ``rtr_core`` is delivered as one flat hard block with ten SRAMs inside. The chip
 has one instance, placed in the slot between the receive link layers on its
-west side and the transmit link layers on its east side. Release 1.1
-delivers two revisions, each a functional ECO on a routed layout of release
-1.0 that fixes the wrong-VC credit fault of review row E-1:
+west side and the transmit link layers on its east side. Release 1.2
+delivers two revisions, which add to the credit fix of release 1.1 (review row
+E-1) the repairs of review rows CF-12, R-9 and R-10:
 
-=========== ============================================ ===================
-revision    contents                                     started from
-=========== ============================================ ===================
-1.1         the base with the credit fix                 base of release 1.0
-2.1         the injection reserve with the credit fix    revision 2 of 1.0
-=========== ============================================ ===================
+=========== ============================================ =========================
+revision    contents                                     layout
+=========== ============================================ =========================
+1.2         the base with the credit fix and repairs     new run of the flow
+2.2         1.2 with the injection reserve               reserve ECO on 1.2
+=========== ============================================ =========================
 
-Revisions 1 (the base) and 2 (the injection reserve) of release 1.0 are built
-on the way and are no longer delivered. Every ECO keeps the outline, the pins,
-the pin order, the clock tree and the SRAMs of the layout that it starts from.
+The revisions of releases 1.0 and 1.1 are no longer delivered. Revision 1.2
+keeps the outline, the pins, the pin order and the floorplan of the earlier
+revisions, but its cells, clock tree and timing are new. The reserve ECO keeps
+the outline, the pins, the pin order, the clock tree and the SRAMs of revision
+1.2.
 
 The ports, registers and reset behaviour are specified in *Colemanite-RTR
 interface*, and the sizes and budgets are derived in *Colemanite-RTR
@@ -67,11 +69,15 @@ the block, and its rising edges must fall on every other ``core_clk`` rising
 edge. The two come from one source, and paths between them inside the block are
 timed as synchronous, with one ``core_clk`` period at worst.
 
-The block is timed with both clocks in phase at their pins. Its two trees are
-balanced to each other at the crossing registers, within 30 ps of each other's
-mean arrival (``make skew``). A phase difference between the pins comes
-straight out of the crossing paths, so the chip must keep it below the worst
-crossing slack, setup and hold, which the closing run record gives.
+The block's two trees are balanced to each other at the crossing registers,
+within 30 ps of each other's mean arrival (``make skew``). A phase difference
+between the pins comes straight out of the paths between the clocks, so the
+chip must keep the rising edge of ``cfg_clk`` within 20 ps of the ``core_clk``
+edge that it falls on, either way, at the pins. The constraints of revisions
+1.2 and 2.2 add those 20 ps to the setup and hold margins of every path
+between the clocks, so sign-off checks the window. A divider flop and a buffer
+alone put ``cfg_clk`` about 56 ps (FF) to 115 ps (SS) late, so the chip must
+balance the divided clock against ``core_clk``.
 
 Port budgets count from the mean clock arrival at the port registers, which
 the Liberty views carry as the clock's insertion delay. The port registers sit
@@ -115,7 +121,8 @@ Links
 
 A core reset discards the packets inside the router. The link layers must lower
 ``rx_<link>_up`` and ``tx_<link>_up`` at both ends of a link while either router
-is in reset, and raise them only when both are out of it. At each end of a
+is in reset, and raise them only when both are out of it. Once lowered, ``up``
+must stay low for at least two cycles at both ends. At each end of a
 link the sender's ``tx_up`` must rise at the same edge as the receiver's
 ``rx_up`` or earlier, because credits that arrive while ``tx_up`` is low are
 lost for good. The credit handshake then brings every link back without a reset
@@ -127,19 +134,23 @@ sender to its credit counted again at the sender, is at most 47 cycles. The
 receiving router returns a credit within six cycles of the flit reaching its
 pins when the flit leaves the buffer at once.
 
-In revisions 1.1 and 2.1 a body flit on the wrong VC leaves the credits exact
-once the flits of its packet have left, with no action from software, and a
-sender that spends only the credits it holds cannot overrun a VC through it.
-While a VC of a link owes credits for such flits, the link refuses every head,
-and the refused packets are counted in ``RX_ERRORS``. The interface note of
-those revisions gives the rules. One case is a known fault of both revisions
-(review row CF-12): a flit with the head bit on the other VC inside a refused
-packet, taken as a late head once the debt is paid, can overrun its VC, and the
-link's traffic is then undefined until a core reset. It needs a sender that
-sends wrong-VC body flits and then a head bit inside a packet; a chip whose
-link layers can send both must reset the core after ``RX_ERRORS`` grows on
-such a link. A flit sent without a credit still leaves the
-link's credits undefined until the link goes down and up or the core is reset.
+In revisions 1.1, 1.2, 2.1 and 2.2 a body flit on the wrong VC leaves the
+credits exact once the flits of its packet have left, with no action from
+software. The sender waits inside that packet for a credit of the flit's VC,
+so where the flits of that VC wait for the output that the packet holds, the
+packet and its link stall until the link goes down and up or the core is
+reset. While a VC of a link owes credits for such flits, the link refuses every
+head, and the refused packets are counted in ``RX_ERRORS``. The interface note
+of those revisions gives the rules. In revisions 1.2 and 2.2 a refused packet
+is dropped whole by its head's length field, so a sender that spends only the
+credits it holds never overruns a VC. Revisions 1.1 and 2.1 take a flit with
+the head bit on the other VC inside a refused packet as a late head once the
+debt is paid, which can overrun its VC and leave the link's traffic undefined
+until a core reset (review row CF-12). With those revisions, a chip whose link
+layers can send wrong-VC body flits and then a head bit inside a packet must
+reset the core after ``RX_ERRORS`` grows on such a link. A flit sent without a
+credit still leaves the link's credits undefined until the link goes down and
+up or the core is reset.
 In the 1.0 revisions a body flit on the wrong VC moves one credit between the
 VCs, and the link must be taken down and up again after ``RX_ERRORS`` grows.
 
@@ -174,9 +185,8 @@ crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
 must be held low in functional mode, where every ``scan_out`` is held low. The
 clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on the
 chains. Each chain inverts at every scan flop, and the scan shift check of each
-revision gives the polarity of every chain. The reserve flop of revisions 2
-and 2.1 joins one chain, and the credit fix adds sixteen flops, two a receive
-link, each of which joins the chain that runs beside it on its clock leaf.
+revision gives the polarity of every chain. Revision 1.2 is stitched by the
+flow like the base, and the reserve flop of revision 2.2 joins one chain.
 
 SRAMs
 -----
@@ -203,11 +213,14 @@ most 25% of the cells of the block, for the leakage budget of the chip.
 Hand-off views
 --------------
 
-``make eco-credit-views`` builds the views of revision 1.1 into
-``build/rtr_core_credit/views`` from a clean checkout, and ``make
-eco-credit2-views`` those of revision 2.1 into
-``build/rtr_core_eco_credit/views``. ``make views`` and ``make eco-views`` still
-build those of the two 1.0 revisions.
+``make eco-repair-views`` builds the views of revision 1.2 into
+``build/rtr_core_repair/views`` from a clean checkout, and ``make
+eco-repair2-views`` those of revision 2.2 into
+``build/rtr_core_eco_repair/views``. Their SDC files are those of each
+revision's patched copy, with the SRAM check derate and the clock window.
+``make eco-credit-views``, ``make eco-credit2-views``, ``make views`` and
+``make eco-views`` still build those of the revisions of releases 1.1 and
+1.0.
 
 =================== ==================================================
 view                contents
