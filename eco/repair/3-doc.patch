@@ -53,7 +53,7 @@
 +       pin and are low after every edge from ``k``, so no response from
 +       before the reset is raised after ``k``. The synchronizer holds them
 +       low when the pin rises, so only its fall reaches them unsynchronized.
-+     - ``+test=cfg_reset``, ``+test=axi``
++     - ``+test=cfg_reset``
 +   * - R-10
 +     - At a link output fed by a link buffer and the turn buffer, a VC head
 +       of the link buffer could wait without end. The other VC of the same buffer
@@ -453,7 +453,41 @@
  
  The SRAMs are clocked ahead of the registers around them. Hold at an SRAM input
  needs the clock-to-output of the launching register plus its wire to exceed
-@@ -1122,9 +1152,9 @@
+@@ -761,6 +791,10 @@
+                      ejected and each link gets its 64 credits a VC back.
+ ``cfg_reset``        configuration reset alone in mid-traffic. Every packet
+                      delivered to the right port, routing registers unchanged.
++                     A held write response and then a held read response
++                     across a reset of two samples, with the master reset by
++                     the same pin: both valids low after every edge from ``k``
++                     and no response after ``m``.
+ ``link_down``        each receive and transmit link down and up inside a packet.
+                      Filler completion, error count and credit advertisement.
+                      Link up with the sender's side 50 cycles ahead of the
+@@ -776,7 +810,9 @@
+                      checked per VC at each step, refused heads, both VCs
+                      filled to the last credit in debt and after it, debts
+                      cleared by a link going down and up and by a core reset,
+-                     and no debt deeper than 16 credits.
++                     and no debt deeper than 16 credits. A head bit on the
++                     other VC inside a refused packet, with too little room on
++                     that VC, and a refused packet cut by the link going down.
+ ``backpressure``     random credit return and random ``ej_ready``. No loss, no
+                      duplication, order kept.
+ ``axi``              every register, response, strobe and the write-before-read
+@@ -815,6 +851,11 @@
+                      Last, turn buffers Y, Z, W and E in turn, each fed by all
+                      its sources for an output that it alone feeds, which must
+                      carry 1,000 flits in 1,000 cycles (see Turn buffer flow).
++                     Then the case of review row R-10 in five sets of packet
++                     lengths: three VC0 packets of ``rx_xm`` for ``tx_xp``
++                     must leave within 2,000 cycles with at most one host
++                     packet ahead of each, while ``tx_xp`` moves a flit every
++                     cycle (``FIGURE shared_link_vc0_cycles``).
+ ==================== ============================================================
+ 
+ Sign-off runs the testbench on the RTL and on the netlists, with mutants from
+@@ -1122,9 +1163,9 @@
  Of the faulty senders the link models have only wrong-VC body flits, at most
  three in a run. They leave out senders that overrun their credits, bad-length
  heads and a head bit inside a packet, which the ``errors`` run of the bench

@@ -267,6 +267,7 @@ module rtr_rx_buffer_credit_tb;
   int frame_vc;
   int frame_length;
   int frame_count;
+  int refused_left = 0;                 // flits still due in a refused packet
 
   int flits_sent = 0;
   int errors_due = 0;
@@ -332,12 +333,24 @@ module rtr_rx_buffer_credit_tb;
     int        field;
     bit        error;
     side_vc = int'(flit.side[SIDE_VC]);
+    field   = int'(flit.data[LENGTH_MSB:LENGTH_LSB]);
 
-    // Dropped where a head is due, with the credit due on the named VC
+    // Dropped inside a refused packet whatever its head bit, with the credit due on the named VC
+    if (refused_left != 0) begin
+      errors_due++;
+      headless_flits++;
+      refused_left--;
+      due[slot_of(sampled + 2)][side_vc]++;
+      return;
+    end
+
+    // Dropped where a head is due, with the credit due on the named VC. A refused head frames the
+    // packet that is dropped with it by its length bits, a bad length as a single flit.
     if (!frame_busy && (!flit.side[SIDE_HEAD] || refused)) begin
       errors_due++;
       if (refused) begin
         refused_heads++;
+        refused_left = (field == 0 || field > MAX_LENGTH) ? 0 : field - 1;
       end else begin
         headless_flits++;
       end
@@ -348,7 +361,6 @@ module rtr_rx_buffer_credit_tb;
     entry.data  = flit.data;
     entry.cycle = sampled - 1;
     if (!frame_busy) begin
-      field        = int'(flit.data[LENGTH_MSB:LENGTH_LSB]);
       frame_vc     = side_vc;
       frame_length = (field == 0 || field > MAX_LENGTH) ? 1 : field;
       frame_count  = 1;
@@ -656,7 +668,7 @@ module rtr_rx_buffer_credit_tb;
       return;
     end
     verdict = TAKEN;
-    head_due = !frame_busy;
+    head_due = !frame_busy && refused_left == 0;
     if (unframed.size() != 0) begin
       head_due = unframed[$].flit.length == 1;
       if (!head_due && flit.side[SIDE_HEAD]) begin
@@ -725,6 +737,7 @@ module rtr_rx_buffer_credit_tb;
       end
       rx_up   = 1'b0;
       credits = '{0, 0};
+      refused_left = 0;
       frame_fillers();
       if (!resume_cut) begin
         flush_packet();
@@ -843,6 +856,7 @@ module rtr_rx_buffer_credit_tb;
     unframed.delete();
     watched.delete();
     frame_busy = 1'b0;
+    refused_left = 0;
     wait_cycles(hold);
     reset_sync = 1'b0;
     enable = 1'b1;
@@ -1121,7 +1135,7 @@ module rtr_rx_buffer_credit_tb;
   endtask
 
   // Heads in debt on both VCs are refused with their packets, a head bit inside a refused packet is
-  // refused in turn, and a head is taken once the debt is paid.
+  // dropped with it, and a head is taken once the debt is paid.
   task automatic case_refused();
     begin_case("refused");
     pop_percent = 0;
@@ -1137,39 +1151,38 @@ module rtr_rx_buffer_credit_tb;
     expect_credits(58, 64, "after a refused VC0 head paid the rest");
     queue_packet(0, 5);
     expect_credits(53, 64, "after a VC0 packet taken");
-    expect_counts(3, 5, 4 + 1 + 1, 0);
+    expect_counts(3, 4, 4 + 2 + 1, 0);
     end_case();
   endtask
 
-  // A flit with the head bit inside a refused packet that arrives after the debt is paid is taken
-  // as a head, framed by its length bits: 3, then 0 and 20 (single flits with an error). The
-  // sender's flits after it are framed against that head, and those beyond its tail are headless.
+  // A flit with the head bit inside a refused packet that arrives after the debt is paid is dropped
+  // with the rest of the packet, whatever its length bits: 3, then 0 and 20. Every dropped flit
+  // returns its credit, so each VC then holds only the packets that it took.
   task automatic case_late_head();
     begin_case("late_head");
     pop_percent = 0;
     queue_packet(0, 4, flits(2, 3));
     expect_credits(62, 64, "VC0 in debt by 2");
     queue_packet(0, 8, '0, 4, 3);
-    expect_credits(57, 64, "after a head bit with length 3 inside a refused packet");
-    if (expected[0].size() != 7) begin
-      fail($sformatf("VC0 holds %0d flits, expected 7", expected[0].size()));
+    expect_credits(60, 64, "after a head bit with length 3 inside a refused packet");
+    if (expected[0].size() != 4) begin
+      fail($sformatf("VC0 holds %0d flits, expected 4", expected[0].size()));
     end
     queue_packet(0, 3, flits(2, 2));
     queue_packet(0, 6, '0, 3, 0);
-    expect_credits(53, 64, "after a head bit with length 0 inside a refused packet");
+    expect_credits(57, 64, "after a head bit with length 0 inside a refused packet");
     queue_packet(1, 3, flits(1, 1));
     queue_packet(1, 5, '0, 3, 20);
-    expect_credits(53, 60, "after a head bit with length 20 inside a refused packet");
-    expect_counts(2 + 1 + 1, 3, 3 + 1 + 2 + 2 + 2 + 1, 3);
+    expect_credits(57, 61, "after a head bit with length 20 inside a refused packet");
+    expect_counts(2 + 1 + 1, 3, 7 + 5 + 4, 0);
     end_case();
   endtask
 
-  // A late head that names the other VC than its refused packet, into a VC with one free entry.
-  // The sender charges the late head to the VC that it names and the flits behind it to their
-  // packet's VC, while the receiver frames those flits as the late head's body flits, moved into
-  // its VC. A sender that spends only the credits it holds must not overrun that VC, and its
-  // counts must equal the free entries again after the drain. This case is not in 'all': the
-  // interface note's rules of revisions 1.1 and 2.1 do not meet it (listed in signoff/pending).
+  // A head bit that names the other VC than its refused packet, into a VC with one free entry.
+  // The sender charges that flit to the VC that it names and the flits behind it to their packet's
+  // VC. Taken as a late head, it would frame those flits as its body flits moved into its VC and
+  // overrun that VC. The whole packet is dropped instead, and each VC returns the credits of its
+  // own flits.
   task automatic case_late_head_other_vc();
     begin_case("late_head_other_vc");
     pop_percent = 0;
@@ -1179,8 +1192,8 @@ module rtr_rx_buffer_credit_tb;
     queue_packet(0, 4, flits(2, 2));
     expect_credits(61, 1, "VC0 in debt by 1 after a flit moved from it");
     queue_packet(0, 8, flits(4, 4), 4, 3);
-    wait_sent();
-    expect_counts(1 + 2, 1, 3 + 1, 1);
+    expect_credits(60, 1, "after a refused packet with a VC1 head bit inside");
+    expect_counts(1, 1, 7, 0);
     end_case();
   endtask
 
@@ -1244,8 +1257,8 @@ module rtr_rx_buffer_credit_tb;
     if (test == "all" || test == "after_reset") case_after_reset();
     if (test == "all" || test == "refused") case_refused();
     if (test == "all" || test == "late_head") case_late_head();
+    if (test == "all" || test == "late_head_other_vc") case_late_head_other_vc();
     if (test == "all" || test == "random") case_random();
-    if (test == "late_head_other_vc") case_late_head_other_vc();
 
     if (case_name == "bring-up") begin
       fail($sformatf("no case named %s", test));
