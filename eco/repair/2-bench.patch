@@ -513,7 +513,7 @@
 +  // and the rest to VC0, and the router must drop the whole packet by its head's length: taken as
 +  // a late head on VC1, the two flits behind it would overrun VC1. A refused packet cut by the link
 +  // going down then ends without fillers, so each VC advertises the same free entries, and the
-+  // next packet is taken.
++  // next packet is taken. It runs on every receive link, since each buffer has its own count.
 +  function automatic packet late_head_packet(int src, int dst);
 +    packet p;
 +    p = build(src, dst, 8, 0);
@@ -560,11 +560,18 @@
    // Link down and up clears a debt, and the sender then gets the free entries advertised.
    task automatic debt_at_link_down(int src, int dst);
      packet p;
-@@ -286,6 +336,7 @@
+@@ -286,6 +336,14 @@
      moved_into_full_vc(LINK_YM, LINK_YP);
      moved_in_sequence(LINK_YM, LINK_YP);
      spend_in_debt(LINK_ZM, LINK_ZP);
 +    late_head_other_vc(LINK_WM, LINK_WP);
++    late_head_other_vc(LINK_WP, LINK_WM);
++    late_head_other_vc(LINK_XM, LINK_XP);
++    late_head_other_vc(LINK_XP, LINK_XM);
++    late_head_other_vc(LINK_YM, LINK_YP);
++    late_head_other_vc(LINK_YP, LINK_YM);
++    late_head_other_vc(LINK_ZM, LINK_ZP);
++    late_head_other_vc(LINK_ZP, LINK_ZM);
      debt_at_link_down(LINK_WP, LINK_WM);
      moved_at_link_down(LINK_XM, LINK_XP, 1);
      moved_at_link_down(LINK_XM, LINK_XP, 2);
