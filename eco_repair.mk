@@ -75,6 +75,10 @@ eco-repair2-checks: eco-repair2
 eco-repair-views: eco-repair
 	+$(REPAIR_MAKE) views
 
+.PHONY: eco-repair-picture
+eco-repair-picture: eco-repair
+	+$(REPAIR_MAKE) picture-final
+
 eco-repair2-views: eco-repair2
 	$(MAKE) views BUILD_DIR=$(REPAIR_ECO_DIR) SDC_DIR=build/repair/src/constraints \
 	  -o $(REPAIR_ECO_DIR)/final.odb -o $(REPAIR_ECO_DIR)/final.gds

@@ -179,9 +179,9 @@ Scan
 ----
 
 The flops are stitched into 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with
-``scan_en`` as the shift enable on the south edge. Chains 0 to 14 hold 2,102 or
-2,103 ``core_clk`` flops each and chain 15 the 104 ``cfg_clk`` flops, so no chain
-crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
+``scan_en`` as the shift enable on the south edge. Chains 0 to 14 hold 2,103 to
+2,105 ``core_clk`` flops each in revisions 1.2 and 2.2 and chain 15 the 104
+``cfg_clk`` flops, so no chain crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
 must be held low in functional mode, where every ``scan_out`` is held low. The
 clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on the
 chains. Each chain inverts at every scan flop, and the scan shift check of each
@@ -194,8 +194,9 @@ SRAMs
 The ten ``fakeram7_64x256`` SRAMs have a typical-only Liberty model, derated by
 10% in sign-off. Every figure that rests on it is an estimate, including the
 slack of SRAM paths and the SRAM share of power and IR drop. The SRAMs are
-clocked at least 40 ps (at FF) ahead of the registers around them. This offset
-is inside the block and does not change the timing at the pins.
+clocked ahead of the registers around them, by at least 40 ps at FF but for
+the SRAM of ``rx_zp`` in revisions 1.2 and 2.2, which leads by 38.4 ps. This
+offset is inside the block and does not change the timing at the pins.
 
 Power and IR drop
 -----------------
@@ -300,6 +301,24 @@ mode       1.1 setup         1.1 hold        2.1 setup         2.1 hold
 ``shift``  911.120 / 911.120 35.908 / 41.913 911.128 / 911.128 35.909 / 42.594
 scan ports 11.638 / 72.048   35.908 / 41.913 10.277 / 72.661   35.909 / 42.594
 model      11.638 / 89.175   11.540 / 11.540 10.277 / 91.954   14.406 / 14.406
+========== ================= =============== ================= ===============
+
+On the final layouts of revisions 1.2 and 2.2 every mode passed, with the
+figures from run 014 (``e356d73``). The ``model`` row is negative in setup:
+without a driving cell on the clock pins, the ``cfg_clk`` to ``core_clk``
+counter writes, which carry the 20 ps window, miss by that much in the views'
+own extraction. Sign-off, with BUFx4 on the clock pins, has +13.6 ps and
++10.6 ps. The models hold port arcs only, so chip timing does not see these
+paths, but a clock edge at the pins sharper than BUFx4's narrows the window.
+
+========== ================= =============== ================= ===============
+mode       1.2 setup         1.2 hold        2.2 setup         2.2 hold
+           (all / ports)     (all / ports)   (all / ports)     (all / ports)
+========== ================= =============== ================= ===============
+``func``   1.507 / 8.915     33.114 / 41.171 0.501 / 10.985    33.114 / 42.095
+``shift``  900.441 / 900.441 33.114 / 41.171 900.441 / 900.441 33.114 / 42.095
+scan ports 1.507 / 8.915     33.114 / 41.171 0.501 / 10.985    33.114 / 42.095
+model      -13.487 / 25.044  24.492 / 24.492 -14.493 / 26.239  24.540 / 24.540
 ========== ================= =============== ================= ===============
 
 The following is not covered:

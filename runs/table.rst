@@ -26,4 +26,8 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
                            and 2.1      +20.1
 012   2026-12-21 37b5b20  make signoff +21.2 /      0         +12.2     n/a        0        n/a        ``012-release-1.1``
                            1.1 and 2.1  +20.1
+013   2026-12-21 ca4dc7a  GDS 1.2, ECO +13.6 /      0         +10.9     0          0        34,080     ``013-repair-layouts``
+                           GDS 2.2      +10.6
+014   2026-12-22 e356d73  make signoff +13.6 /      0         +10.9     0          0        34,080     ``014-release-1.2``
+                           1.2 and 2.2  +10.6
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
