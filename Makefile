@@ -192,8 +192,8 @@ include eco_credit.mk
 include eco_repair.mk
 
 # SIGN-OFF
-# Release 1.2: both repaired revisions from the sources. Revision 1.2 is a new run of the flow on
-# its sources and revision 2.2 the reserve ECO on its layout. Each gets its sign-off run, its bench
+# Release 1.3: both repaired revisions from the sources. Revision 1.3 is a new run of the flow on
+# its sources and revision 2.3 the reserve ECO on its layout. Each gets its sign-off run, its bench
 # runs and broken copies in the simulator, the project's own checks on its final layout and its
 # hand-off views. With make -j 2 the two sign-off runs go side by side.
 .PHONY: signoff signoff-repair signoff-eco-repair signoff-repair-run signoff-eco-repair-run

@@ -1,6 +1,6 @@
 # REPAIRS
-# Revision 1.2 is the base with the credit fix and the repairs of eco/repair in its RTL, laid out
-# by a new run of the base's flow, and revision 2.2 is the injection reserve ECO on revision 1.2's
+# Revision 1.3 is the base with the credit fix and the repairs of eco/repair in its RTL, laid out
+# by a new run of the base's flow, and revision 2.3 is the injection reserve ECO on revision 1.3's
 # layout, as revision 2 is on the base. Each revision's sources are a copy of the sources of its
 # revision 1.1 or 2.1 with eco/repair's patches applied in name order, and its layout is timed
 # with the constraints of its copy.
@@ -35,9 +35,9 @@ $(eval $(call repair_sources,eco_repair,build/eco_credit/src,build/eco_credit/sr
 
 # LAYOUT
 # Each layout is made by a make of its own, with the base's build folder, sources and constraints
-# set to those of revision 1.2, so that the base's rules and the reserve ECO's rules serve as they
-# are. The two copies' constraints are the same, and both layouts are timed with revision 1.2's,
-# so that revision 2.2's make finds revision 1.2's stages up to date.
+# set to those of revision 1.3, so that the base's rules and the reserve ECO's rules serve as they
+# are. The two copies' constraints are the same, and both layouts are timed with revision 1.3's,
+# so that revision 2.3's make finds revision 1.3's stages up to date.
 REPAIR_MAKE = $(MAKE) BUILD_DIR=$(REPAIR_BASE_DIR) RTL="$(repair_RTL)" SDC_DIR=build/repair/src/constraints
 REPAIR_ECO_MAKE = $(REPAIR_MAKE) RESERVE_DIR=$(REPAIR_ECO_DIR) ECO_SRC=build/eco_repair/src \
   RESERVE_SRC_DONE=build/eco_repair/src.done RESERVE_RTL="$(eco_repair_RTL)"
@@ -51,7 +51,7 @@ eco-repair2: eco-repair build/eco_repair/src.done
 
 # CHECKS
 # The own checks of each revision's final layout, as for the released revisions, and its hand-off
-# views. Revision 1.2's equivalence with its RTL is sign-off's; revision 2.2's patch is proved
+# views. Revision 1.3's equivalence with its RTL is sign-off's; revision 2.3's patch is proved
 # against its RTL as revision 2's is.
 .PHONY: eco-repair-checks eco-repair2-checks eco-repair-views eco-repair2-views eco-repair2-equiv
 eco-repair-checks: eco-repair

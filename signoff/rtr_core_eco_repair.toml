@@ -3,7 +3,7 @@ name = "rtr_core-eco-repair"
 design = "build/eco_repair/design.json"
 patience = 4
 
-# Revision 2.2 is the injection reserve ECO on revision 1.2's layout.
+# Revision 2.3 is the injection reserve ECO on revision 1.3's layout.
 [vars]
 build = "build/rtr_core_eco_repair"
 
@@ -52,7 +52,7 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "byte offset inside a 32-bit register; the interface ignores address bits 1:0 and wstrb selects the bytes"
 
 # FROZEN BASE
-# The ECO is placed and routed on revision 1.2's routed layout, whose ports, pins, pin order,
+# The ECO is placed and routed on revision 1.3's routed layout, whose ports, pins, pin order,
 # outline and clock tree stay as they are.
 [frozen]
 start = "build/rtr_core_repair/final.def"

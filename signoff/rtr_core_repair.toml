@@ -5,7 +5,7 @@ design = "build/repair/design.json"
 # mode on the routed block. Four times the default time-out leaves it margin.
 patience = 4
 
-# Revision 1.2 is a new run of the base's flow on its own sources.
+# Revision 1.3 is a new run of the base's flow on its own sources.
 [vars]
 build = "build/rtr_core_repair"
 

@@ -178,3 +178,25 @@
          favour_now[buffer] = contended[2*buffer + 1];
        end else begin
          favour_now[buffer] = favour_vc1[buffer];
+@@ -290,7 +324,10 @@
+   assign pick[LANE_TURN] = ready[LANE_TURN];
+ 
+   // OUTPUT ARBITRATION
+-  // A held output has one requester, its owner, so the round robin acts only on new heads.
++  // A held output has one requester, its owner, so the round robin acts only on new heads. A free
++  // turn queue takes a head only from the input that is due at it, and stays free while that
++  // input's head waits for its buffer's pop, so that a link that the other VC of that buffer
++  // holds never leaves the head behind at every packet boundary of the queue.
+   logic [OUTPUTS-1:0][LANES-1:0] request;
+   logic [OUTPUTS-1:0][PORTS-1:0] port_request;
+   logic [OUTPUTS-1:0][PORTS-1:0] port_grant;
+@@ -310,6 +347,9 @@
+       port_request[out] = {request[out][LANE_TURN],
+                            request[out][3] || request[out][2],
+                            request[out][1] || request[out][0]};
++      if (out == OUT_Q && !busy[out]) begin
++        port_request[out] = port_request[out] & due[out];
++      end
+       port_grant[out] = round_robin(port_request[out], priority_mask[out]);
+       for (int lane = 0; lane < LANES; lane++) begin
+         grant[out][lane] = request[out][lane] && port_grant[out][lane / 2];

@@ -214,6 +214,20 @@
        pick[0] = ready[0] && (!ready[1] || !favour_now[0]);
        pick[1] = ready[1] && (!ready[0] || favour_now[0]);
        pick[2] = ready[2] && (!ready[3] || !favour_now[1]);
+@@ -1072,6 +1127,13 @@
+           request[o][lane] = connects(o, lane) && pick[lane] &&
+                              (lanes[lane].head ? head_output(lanes[lane], lane) == o : holds[o][lane]);
+         port_request[o] = '{request[o][0] || request[o][1], request[o][2] || request[o][3], request[o][TURN_LANE]};
++
++        // A free turn queue waits for the input that is due at it, even while that input's buffer
++        // pops its other VC, so that a link held by the other VC cannot keep the head out for good.
++        if (o == OUT_Q && !busy[OUT_Q])
++          for (int p = 0; p < 3; p++)
++            port_request[o][p] = port_request[o][p] && due[o][p];
++
+         granted_port[o] = -1;
+         for (int i = 1; i <= 3 && granted_port[o] < 0; i++) begin
+           port = last_port[o] + i;
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
 @@ -270,10 +270,13 @@
@@ -311,11 +325,12 @@
    // LINK DOWN AND UP
    // Receive side: the partner drops rx_up inside a packet. The router must
    // complete it with zero fillers and count one error.
-@@ -1855,9 +1892,118 @@
+@@ -1855,9 +1892,257 @@
      starved_lane_sustained();
      tied_read_slot();
      turn_buffers_contended();
 +    link_shared_with_turn();
++    turn_queue_shared_with_link();
      finish_run();
    endtask
  
@@ -425,6 +440,144 @@
 +        longest = span;
 +    end
 +    $display("FIGURE shared_link_vc0_cycles %0d", longest);
++  endtask
++
++  // TURN QUEUE SHARED WITH A HELD LINK
++  // Same rings, credits and checks as above. The host and rx_xm VC1 share tx_xp, so VC1 holds tx_xp
++  // with a host head waiting most of the time and takes the pop of rx_xm at each of its packet
++  // boundaries. rx_xp VC0 keeps the X turn queue busy with packets that turn into Y, from a few
++  // cycles after the others. From cycle 600 on, three 5-flit VC0 packets arrive on rx_xm for the
++  // turn queue, and the head of each must take it after at most one rx_xp packet. Only the X slice
++  // feeds turn buffer Y and tx_yp, so the order on tx_yp is the order into the turn queue.
++  localparam int TURN_QUEUE_LIMIT = 2000;
++
++  task automatic turn_queue_case(int host_length, int held_length, int queue_length, int offset, output int span);
++    packet claims[3];
++    packet turning[$];
++    bit feeding;
++    int fed;
++    int first_id;
++    int ready_at;
++    int passed;
++    int most_passed;
++    int bound;
++    int waited;
++    int left;
++    int turned;
++    int unsigned start;
++    int moved;
++    int window;
++    string lengths;
++    lengths = $sformatf("%0d/%0d/%0d", host_length, held_length, queue_length);
++    span = 0;
++    most_passed = 0;
++    first_id = next_id;
++    feeding = 1;
++    fed = 0;
++    fork
++      while (feeding) begin
++        @(posedge core_clk);
++        fed++;
++        keep_lane_fed(LINK_XM, LINK_XP, 1, 40, held_length);
++        if (fed > offset)
++          keep_lane_fed(LINK_XP, LINK_YP, 0, 40, queue_length);
++        while (queued_flits(HOST) < 40)
++          void'(send(HOST, LINK_XP, host_length));
++      end
++      begin
++        repeat (600) @(posedge core_clk);
++        for (int i = 0; i < 3; i++) begin
++          claims[i] = build(LINK_XM, LINK_YP, 5, 0);
++          force_vc(claims[i], 0);
++          queue_packet(claims[i]);
++        end
++        start = out_flits[LINK_XP];
++        waited = 0;
++        while ((claims[2].state != DONE || waited < 300) && waited < TURN_QUEUE_LIMIT) begin
++          @(posedge core_clk);
++          waited++;
++        end
++        moved = int'(out_flits[LINK_XP] - start);
++        window = waited;
++        feeding = 0;
++      end
++    join
++
++    // rx_xp packets on tx_yp, in the order they entered the turn queue
++    foreach (packets[id])
++      if (id >= first_id && packets[id].src == LINK_XP && packets[id].out_cycles.size() != 0)
++        turning.push_back(packets[id]);
++    turned = 0;
++    foreach (turning[j])
++      if (turning[j].out_cycles[0] > claims[0].in_cycle)
++        turned++;
++
++    left = 0;
++    foreach (claims[i])
++      if (claims[i].state == DONE)
++        left++;
++    if (left != 3) begin
++      $display("turn queue, lengths %s: %0d rx_xp packets through the X turn queue and tx_xp %0d flits in %0d cycles",
++               lengths, turned, moved, window);
++      fail($sformatf("turn queue, lengths %s: %0d of 3 rx_xm VC0 packets for the X turn queue left in %0d cycles",
++                     lengths, left, waited));
++      wait_idle();
++      return;
++    end
++
++    // rx_xp heads that left tx_yp while a VC0 head could have, from its straight-through time or
++    // the cycle after the VC0 packet ahead of it left
++    for (int i = 0; i < 3; i++) begin
++      ready_at = claims[i].in_cycle + latency(LINK_XM, claims[i].hop);
++      if (i > 0 && claims[i - 1].out_cycles[4] + 1 > ready_at)
++        ready_at = claims[i - 1].out_cycles[4] + 1;
++      passed = 0;
++      foreach (turning[j])
++        if (turning[j].out_cycles[0] >= ready_at && turning[j].out_cycles[0] < claims[i].out_cycles[0])
++          passed++;
++      if (passed > most_passed)
++        most_passed = passed;
++    end
++
++    // Each VC0 head waits for at most one rx_xp packet and one VC1 packet on tx_xp. The queue
++    // then idles for at most one more VC1 packet between any two flits of the VC0 packet, since
++    // VC1 takes the pop of rx_xm while it streams tx_xp. The first head adds its straight-through
++    // latency.
++    bound = latency(LINK_XM, claims[0].hop) + 3 * (queue_length + held_length + 5 + 4 * held_length);
++    span = claims[2].out_cycles[4] - claims[0].in_cycle + 1;
++    $display("turn queue, lengths %s, offset %0d: VC0 packets out %0d cycles after the first head arrived (bound %0d), at most %0d rx_xp packets ahead of a waiting head, tx_xp %0d flits in %0d cycles",
++             lengths, offset, span, bound, most_passed, moved, window);
++    if (span > bound)
++      fail($sformatf("turn queue, lengths %s: rx_xm VC0 packets out %0d cycles after the first head arrived, bound %0d",
++                     lengths, span, bound));
++    if (most_passed > 1)
++      fail($sformatf("turn queue, lengths %s: %0d rx_xp packets took the X turn queue while an rx_xm VC0 head waited",
++                     lengths, most_passed));
++    if (moved != window)
++      fail($sformatf("turn queue, lengths %s: tx_xp moved %0d flits in %0d cycles with two backlogged sources",
++                     lengths, moved, window));
++    wait_idle();
++  endtask
++
++  // Each row gives the host, rx_xm VC1 and rx_xp lengths and the start of rx_xp after the others.
++  // A queue without its wait starves rx_xm VC0 at these starts, though not at every start.
++  task automatic turn_queue_shared_with_link();
++    int cases[5][4];
++    int span;
++    int longest;
++    cases = '{'{1, 4, 5, 3}, '{1, 8, 9, 3}, '{1, 16, 17, 3}, '{2, 15, 17, 3}, '{3, 14, 17, 3}};
++    for (int link = 0; link < LINKS; link++) begin
++      tx_credit_delay[link] = 1;
++      tx_credit_jitter[link] = 3;
++    end
++    configure(CONFIG_RING8);
++    longest = 0;
++    foreach (cases[i]) begin
++      turn_queue_case(cases[i][0], cases[i][1], cases[i][2], cases[i][3], span);
++      if (span > longest)
++        longest = span;
++    end
++    $display("FIGURE turn_queue_vc0_cycles %0d", longest);
 +  endtask
 +
    // STARVED LANE

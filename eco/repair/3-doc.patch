@@ -19,7 +19,7 @@
  
  Findings on release 1.0
  -----------------------
-@@ -726,3 +728,71 @@
+@@ -726,3 +728,84 @@
       - low
       - The target reads the run's last line.
       - ``make bench`` (passes ``errors``, fails an unknown run)
@@ -67,7 +67,7 @@
 +       which no other input with a waiting head comes before its buffer in
 +       the round robin, then to a VC that holds
 +       the turn queue for which another input's head waits, and otherwise
-+       alternates. A head with the credits gets a free output after at most
++       alternates. A head with the credits gets a free link output after at most
 +       one packet of each other input that waits for it, or two when both VCs
 +       of its buffer have heads for free outputs in the same cycle. ``tx_xp``
 +       in the L-4 case still moves 1,000 flits a kcycle.
@@ -91,6 +91,19 @@
 +       way to the margins of every path between the two clocks, and the
 +       integration notes ask the chip to keep the pins' edges within it.
 +     - ``slack`` of both sign-off configurations
++   * - R-13
++     - A VC head of a link buffer that waited for the turn queue could wait
++       without end. The other VC of the buffer held a link output with a head
++       of another input waiting, took the buffer's single pop at every packet
++       boundary of the queue under the first rule, and the queue went to
++       another input each time.
++     - high
++     - Fixed in revisions 1.3 and 2.3. A free turn queue takes a head only
++       from the input that is due at it and waits for that head's pop, at
++       most until the other VC of its buffer ends one packet on its link. A
++       head gets the queue after at most one packet of each other input that
++       waits for it, and a held link still streams to its tail.
++     - ``+test=shared_lanes``
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -16,11 +16,13 @@
@@ -266,7 +279,7 @@
  
  While the link is closed each VC owes its free entries, which clears any debt
  and discards credits due from flits taken before it closed. A core reset sets
-@@ -396,7 +394,12 @@
+@@ -396,7 +394,20 @@
  link output (two ring inputs and    one packet at a time, held from head to tail.
  the slice's turn buffer)            A new head is chosen round-robin among the
                                      inputs whose head has the credits. The order
@@ -277,10 +290,18 @@
 +                                    input that waits for it, or two when both VCs
 +                                    of its buffer have heads for free outputs in
 +                                    the same cycle.
++turn queue of a slice (two ring     one packet at a time, held from head to tail.
++inputs and, in the X slice, the     A free queue takes a head only from the input
++turn buffer)                        next in its round-robin order among those with
++                                    a waiting head, and waits while that head's
++                                    buffer pops its other VC, at most until that
++                                    VC ends one packet on its link. A head gets
++                                    the queue after at most one packet of each
++                                    other input that waits for it.
  two VCs of one receive buffer       each VC keeps its own order. A blocked VC never
                                      holds the other one. Between the VCs the order
                                      is free.
-@@ -418,7 +421,9 @@
+@@ -418,7 +429,9 @@
  timed together. Each reset is asserted asynchronously and synchronized in its
  own domain by a two-stage synchronizer followed by one reset register. Let
  edge ``k`` be the first rising edge of the domain's clock at which the reset
@@ -291,7 +312,7 @@
  
  ======================================== =========================================
  event                                    edge
-@@ -430,6 +435,9 @@
+@@ -430,6 +443,9 @@
  first edge at which the logic runs       ``m + 3``
  ready outputs high again                 after edge ``m + 3``, so the first transfer
                                           can be at ``m + 4``
@@ -301,7 +322,7 @@
  ======================================== =========================================
  
  ``ENABLE`` is cleared with the core logic, so after a core reset ``inj_ready``
-@@ -604,9 +612,9 @@
+@@ -604,9 +620,9 @@
  ``axi_bresp`` and ``axi_rresp`` hold the last response until the next one and
  return to ``OKAY`` in a configuration reset. ``axi_rdata`` holds the data of
  the last read that the core side answered. No reset clears it, so it is
@@ -314,7 +335,7 @@
  
  Router enable
  -------------
-@@ -677,19 +685,20 @@
+@@ -677,19 +693,20 @@
  
  With ``k`` and ``m`` as in the reset table:
  
@@ -359,7 +380,7 @@
  leaving the sender to its credit counted again there, is at most 47 cycles,
  since a 17-flit head needs 17 of the 64 credits.
  
-@@ -152,16 +155,32 @@
+@@ -152,16 +155,40 @@
  cycle late.
  
  A link buffer is popped at most once a cycle, so when both of its VC lanes can
@@ -384,25 +405,33 @@
 +4. otherwise the VCs alternate, so that a pop of VC0 favours VC1 next and a pop
 +   of VC1 favours VC0.
 +
++A free turn queue takes a head only from the input that is due at it, as in
++the second rule, and stays free while that head waits for its buffer's pop.
++
 +Under the first rule a held link streams at one flit a cycle up to its tail and
 +passes to the waiting input. Without it two held packets of one buffer split
 +its pops, and an output with a second source idles inside its packet (L-4 in
 +the review table). Without the second, a VC that holds the turn queue with
 +another input waiting there takes its buffer's pop at every packet boundary,
 +and a head of the other VC can wait for a link output without end (review row
-+R-10). A head that has the credits therefore gets a free output after at most
-+one packet of each other input that waits for it, or two where both VCs of its
-+buffer have heads for free outputs in the same cycle, since the VCs then
-+alternate. In the L-4 case ``tx_xp`` moves 1,000 flits a kcycle. The VC that
-+waits loses rate on an output that its buffer feeds alone, and on the turn
-+queue, which can idle inside its packet while a head of the other VC takes a
-+free output and its packet goes. The rule reads only registers (the output
-+owners and the heads and routes of the lanes), so it does not lengthen the path
-+from the credit checks to the pop.
++R-10). A head that has the credits therefore gets a free link output after at
++most one packet of each other input that waits for it, or two where both VCs
++of its buffer have heads for free outputs in the same cycle, since the VCs then
++alternate. A head gets the turn queue after at most one packet of each other
++input that waits for it. The queue meanwhile idles at most until the other VC
++of the head's buffer ends one packet on its link; without that wait a head
++whose other VC streams a link at every boundary of the queue would never take
++it (review row R-13). In the L-4 case ``tx_xp`` moves 1,000 flits a kcycle.
++The VC that waits loses rate on an output that its buffer feeds alone, and on
++the turn queue, which can idle inside its packet while a head of the other VC
++takes a free output and its packet goes. The rules read only registers (the
++output owners and the heads and routes of the lanes), so they do not lengthen
++the path from the credit checks to the pop; the turn queue's wait adds a term
++from the same registers to its round robin.
  
  The turn queue has two entries and sits beside its allocator, at the edge of
  the slice band nearest the center. The allocator sees a pop one cycle after it
-@@ -305,8 +324,9 @@
+@@ -305,8 +332,9 @@
  Turn buffers lead only to later dimensions or to ejection, so the dependencies
  between dimensions run X to Y to Z to W to E and close no cycle either. Link
  buffers use whole-packet credits, and a VC holds 64 flits against a longest
@@ -414,7 +443,7 @@
  Traffic to the host drains as long as the host eventually raises ``ej_ready``.
  
  Link down and up, and reset recovery
-@@ -425,7 +445,10 @@
+@@ -425,7 +453,10 @@
  edges on every other ``core_clk`` rising edge. The constraints create it on its
  port with that phase, and the two clocks are timed together. A crossing path
  gets one ``core_clk`` period at worst. The two trees are balanced to each other
@@ -426,7 +455,7 @@
  
  Both resets are active low and asserted asynchronously. Each is sampled by a
  two-flop synchronizer in its domain, and each unit registers the synchronizer
-@@ -433,6 +456,12 @@
+@@ -433,6 +464,12 @@
  it synchronously, because no ASAP7 scan flop has an asynchronous reset. Data
  registers have no reset.
  
@@ -439,7 +468,7 @@
  There are two modes. In ``func`` both clocks run at speed and ``scan_en`` is
  low. In ``shift`` ``scan_en`` is high and both clocks run at 100 MHz. The flops
  are scan flops stitched into 16 chains, chains 0 to 14 on ``core_clk`` and
-@@ -497,9 +526,10 @@
+@@ -497,9 +534,10 @@
  SRAM timing
  ~~~~~~~~~~~
  
@@ -453,7 +482,7 @@
  
  The SRAMs are clocked ahead of the registers around them. Hold at an SRAM input
  needs the clock-to-output of the launching register plus its wire to exceed
-@@ -761,6 +791,10 @@
+@@ -761,6 +799,10 @@
                       ejected and each link gets its 64 credits a VC back.
  ``cfg_reset``        configuration reset alone in mid-traffic. Every packet
                       delivered to the right port, routing registers unchanged.
@@ -464,7 +493,7 @@
  ``link_down``        each receive and transmit link down and up inside a packet.
                       Filler completion, error count and credit advertisement.
                       Link up with the sender's side 50 cycles ahead of the
-@@ -776,7 +810,9 @@
+@@ -776,7 +818,9 @@
                       checked per VC at each step, refused heads, both VCs
                       filled to the last credit in debt and after it, debts
                       cleared by a link going down and up and by a core reset,
@@ -475,7 +504,7 @@
  ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                       duplication, order kept.
  ``axi``              every register, response, strobe and the write-before-read
-@@ -815,6 +851,11 @@
+@@ -815,6 +859,20 @@
                       Last, turn buffers Y, Z, W and E in turn, each fed by all
                       its sources for an output that it alone feeds, which must
                       carry 1,000 flits in 1,000 cycles (see Turn buffer flow).
@@ -483,11 +512,20 @@
 +                     lengths: three VC0 packets of ``rx_xm`` for ``tx_xp``
 +                     must leave within 2,000 cycles with at most one host
 +                     packet ahead of each, while ``tx_xp`` moves a flit every
-+                     cycle (``FIGURE shared_link_vc0_cycles``).
++                     cycle (``FIGURE shared_link_vc0_cycles``). Then the
++                     case of review row R-13 in five sets of packet lengths:
++                     ``rx_xm`` VC1 holds ``tx_xp`` against the host while
++                     ``rx_xp`` keeps the X turn queue busy, and three VC0
++                     packets of ``rx_xm`` for the queue must leave with at
++                     most one ``rx_xp`` packet ahead of each. Each is allowed
++                     one ``rx_xp`` packet and one VC1 packet before its head,
++                     one VC1 packet between any two of its flits and its own
++                     five cycles, and ``tx_xp`` must move a flit every cycle
++                     (``FIGURE turn_queue_vc0_cycles``).
  ==================== ============================================================
  
  Sign-off runs the testbench on the RTL and on the netlists, with mutants from
-@@ -1122,9 +1163,9 @@
+@@ -1122,9 +1180,9 @@
  Of the faulty senders the link models have only wrong-VC body flits, at most
  three in a run. They leave out senders that overrun their credits, bad-length
  heads and a head bit inside a packet, which the ``errors`` run of the bench
