@@ -322,20 +322,25 @@
  ======================================== =========================================
  
  ``ENABLE`` is cleared with the core logic, so after a core reset ``inj_ready``
-@@ -604,9 +620,9 @@
+@@ -602,11 +618,12 @@
+ waiting response.
+ 
  ``axi_bresp`` and ``axi_rresp`` hold the last response until the next one and
- return to ``OKAY`` in a configuration reset. ``axi_rdata`` holds the data of
- the last read that the core side answered. No reset clears it, so it is
+-return to ``OKAY`` in a configuration reset. ``axi_rdata`` holds the data of
+-the last read that the core side answered. No reset clears it, so it is
 -undefined until the first read, and a read answered at the first edge at which
 -the configuration logic is cleared still loads it, though its response is
 -lost.
-+undefined until the first read. A read handed over at edge ``k + 2`` of a
-+configuration reset is not executed, and ``axi_rdata`` may change to any value
-+at ``k + 3``.
++return to ``OKAY`` in a configuration reset. A response held low at edges
++``k`` to ``k + 2`` still sets ``axi_bresp`` or ``axi_rresp``. ``axi_rdata``
++holds the data of the last read that the core side answered. No reset clears
++it, so it is undefined until the first read. A read handed over at edge
++``k + 2`` of a configuration reset is not executed, and ``axi_rdata`` may
++change to any value at ``k + 3``.
  
  Router enable
  -------------
-@@ -677,19 +693,20 @@
+@@ -677,19 +694,20 @@
  
  With ``k`` and ``m`` as in the reset table:
  
