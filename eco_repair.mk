@@ -39,8 +39,10 @@ $(eval $(call repair_sources,eco_repair,build/eco_credit/src,build/eco_credit/sr
 # are. The two copies' constraints are the same, and both layouts are timed with revision 1.3's,
 # so that revision 2.3's make finds revision 1.3's stages up to date.
 REPAIR_MAKE = $(MAKE) BUILD_DIR=$(REPAIR_BASE_DIR) RTL="$(repair_RTL)" SDC_DIR=build/repair/src/constraints
+# Where the base drives a net that the reserve patch re-drives through a buffer or inverter of its
+# timing repair, the patch drives that cell's input, and the cell keeps its fan-out.
 REPAIR_ECO_MAKE = $(REPAIR_MAKE) RESERVE_DIR=$(REPAIR_ECO_DIR) ECO_SRC=build/eco_repair/src \
-  RESERVE_SRC_DONE=build/eco_repair/src.done RESERVE_RTL="$(eco_repair_RTL)"
+  RESERVE_SRC_DONE=build/eco_repair/src.done RESERVE_RTL="$(eco_repair_RTL)" RESERVE_PATCH_FLAGS=--keep-buffers
 
 .PHONY: eco-repair eco-repair2
 eco-repair: build/repair/src.done

@@ -53,7 +53,7 @@ $(RESERVE_DIR)/patch.tcl: $(RESERVE_DIR)/base.v $(RESERVE_DIR)/synth.v scripts/r
 	  $(PYTHON) scripts/reserve_patch.py --base $(RESERVE_DIR)/base.v --new $(RESERVE_DIR)/synth.v \
 	    --places $(RESERVE_DIR)/base_places.txt --patch $@.part --report $(RESERVE_DIR)/patch.rpt \
 	    --patterns $(RESERVE_DIR)/witness.jsonl --patched $(RESERVE_DIR)/patched.v \
-	    --limit $(RESERVE_LIMIT) $(RESERVE_LIBS) > $(RESERVE_DIR)/patch.log 2>&1 \
+	    --limit $(RESERVE_LIMIT) $(RESERVE_PATCH_FLAGS) $(RESERVE_LIBS) > $(RESERVE_DIR)/patch.log 2>&1 \
 	    || { tail -20 $(RESERVE_DIR)/patch.log; exit 1; }; \
 	  $(call pair_check,$(RESERVE_DIR)/synth.v,$(RESERVE_DIR)/patched.v,$(RESERVE_DIR)/pair); status=$$?; \
 	  echo "patch round $$round: $$(grep -m1 "^cells added" $(RESERVE_DIR)/patch.rpt), check exit $$status"; \

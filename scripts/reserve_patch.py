@@ -125,8 +125,39 @@ def read_liberty(paths):
                     break
             else:
                 cells[name] = {"combinational": True, "inputs": inputs, "outputs": list(outputs),
-                               "functions": compiled}
+                               "functions": compiled, "texts": outputs}
     return cells
+
+
+# A one-output cell of the same pins and threshold with the opposite function, the drive nearest
+# first, for each cell that has one. Hold buffers are left out, since they are slow on purpose.
+def complement_cells(cells):
+    def drive(name):
+        match = re.search(r"x(p?)(\d+)[a-z]*_", name)
+        if not match:
+            return 1.0
+        return float("0." + match.group(2)) if match.group(1) else float(match.group(2))
+
+    tables = collections.defaultdict(list)
+    keys = {}
+    for name, cell in cells.items():
+        if not cell.get("combinational") or len(cell["outputs"]) != 1 or len(cell["inputs"]) > 6:
+            continue
+        pins = tuple(sorted(cell["inputs"]))
+        size = 1 << len(pins)
+        patterns = {pin: sum(1 << row for row in range(size) if row >> index & 1)
+                    for index, pin in enumerate(pins)}
+        table = cell["functions"][cell["outputs"][0]](patterns) & ((1 << size) - 1)
+        threshold = name.rsplit("_", 1)[-1]
+        keys[name] = (pins, table ^ ((1 << size) - 1), threshold, cell["outputs"][0])
+        if not name.startswith("HB"):
+            tables[(pins, table, threshold, cell["outputs"][0])].append(name)
+    result = {}
+    for name, key in keys.items():
+        choices = tables.get(key)
+        if choices:
+            result[name] = min(choices, key=lambda other: (abs(drive(other) - drive(name)), other))
+    return result
 
 
 # NETLIST
@@ -443,6 +474,8 @@ def main():
     parser.add_argument("--patterns", help="JSON lines, each a map of sources to 0 or 1")
     parser.add_argument("--patched", help="the patched base netlist, written as Verilog")
     parser.add_argument("--prefix", default="reserve_eco", help="start of every new cell and net name")
+    parser.add_argument("--keep-buffers", action="store_true",
+                        help="re-drive the input of a base buffer or inverter that drives a re-driven net")
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
     start = time.time()
@@ -459,6 +492,7 @@ def main():
         if len(PATTERNS) > WIDTH:
             fail(f"{len(PATTERNS)} patterns in {args.patterns}, more than {WIDTH}")
         print(f"read {len(PATTERNS)} patterns from {args.patterns}")
+    complements = complement_cells(CELLS)
     base = Netlist(args.base, CELLS)
     new = Netlist(args.new, CELLS)
     print(f"read {len(base.insts)} base and {len(new.insts)} new instances in {time.time() - start:.0f} s")
@@ -532,6 +566,20 @@ def main():
         if a is None or b is None:
             return 1e9
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    # A base buffer or inverter: its input pin and whether it inverts.
+    def repeater(inst):
+        master = base.insts[inst][0]
+        cell = CELLS.get(master, {})
+        if not cell.get("combinational") or len(cell["inputs"]) != 1 or len(cell["outputs"]) != 1:
+            return None
+        pin = cell["inputs"][0]
+        text = cell["texts"][cell["outputs"][0]].replace(" ", "").strip("()")
+        if text == pin:
+            return pin, False
+        if text in (f"!{pin}", f"{pin}'", f"!({pin})"):
+            return pin, True
+        return None
 
     # RE-DRIVEN NETS
     # A tainted net of the new netlist whose value with the new registers off is that of a base net
@@ -695,9 +743,11 @@ def main():
             copy_driver(net, anchor, {})
             return mapped[net]
 
-        def copy_driver(net, anchor, forced):
+        def copy_driver(net, anchor, forced, invert=False):
             inst, _ = new.driver[net]
             master, pins = new.insts[inst]
+            if invert:
+                master = complements[master]
             connections = {}
             for pin in CELLS[master]["outputs"]:
                 out_net = pins.get(pin)
@@ -735,10 +785,27 @@ def main():
             else:
                 driver_inst, driver_pin = base.driver[base_net]
                 anchor = places.get(driver_inst)
-                copy_driver(net, anchor, {net: base_net})
-                redriven.append((base_net, driver_inst, driver_pin, net))
+                kept = repeater(driver_inst) if args.keep_buffers else None
+                master = new.insts[new.driver[net][0]][0]
+                if kept and kept[1] and (len(CELLS[master]["outputs"]) != 1 or master not in complements):
+                    kept = None
+                feed, feed_inverted = base_net, False
+                if kept:
+                    # The base's buffer or inverter keeps driving its fan-out, and the copied logic,
+                    # with its last cell complemented ahead of an inverter, drives only its input,
+                    # where it would otherwise drive the whole fan-out with its own small output.
+                    feed, feed_inverted = new_net(), kept[1]
+                    copy_driver(net, anchor, {net: feed}, invert=feed_inverted)
+                    rewired.append((driver_inst, kept[0], feed))
+                else:
+                    copy_driver(net, anchor, {net: base_net})
+                    redriven.append((base_net, driver_inst, driver_pin, net))
             for copy_net, polarity in targets:
                 copy_driver_inst, copy_driver_pin = base.driver[copy_net]
+                kept = repeater(copy_driver_inst) if args.keep_buffers and net not in own else None
+                if kept and (kept[1] != feed_inverted) == (not polarity):
+                    rewired.append((copy_driver_inst, kept[0], feed))
+                    continue
                 master = buffer if polarity else inverter
                 cells.append((f"{CELL_PREFIX}{len(cells) + 1}", master, {"A": base_net, "Y": copy_net},
                               places.get(copy_driver_inst)))

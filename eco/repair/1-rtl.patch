@@ -200,3 +200,34 @@
        port_grant[out] = round_robin(port_request[out], priority_mask[out]);
        for (int lane = 0; lane < LANES; lane++) begin
          grant[out][lane] = request[out][lane] && port_grant[out][lane / 2];
+--- a/rtl/rtr_turn_buffer.sv
++++ b/rtl/rtr_turn_buffer.sv
+@@ -168,20 +168,25 @@
+   end
+ 
+   // WRITE DATA
++  // The select is kept as a net, so that a later change of the grant has a cut point ahead of the
++  // data multiplexers and an ECO copies no multiplexer.
++  (* keep *) logic [SOURCES-1:0] select;
+   logic [127:0] write_flit;
+   logic         write_head;
+   logic         write_tail;
+   logic [4:0]   write_length;
+   route_t       write_route;
+ 
++  assign select = grant;
++
+   always_comb begin
+     write_flit   = '0;
+     write_length = '0;
+     write_route  = '0;
+     for (int source = 0; source < SOURCES; source++) begin
+-      write_flit   = write_flit | ({128{grant[source]}} & source_flit[source]);
+-      write_length = write_length | ({5{grant[source]}} & source_length[source]);
+-      write_route  = write_route | ({$bits(route_t){grant[source]}} & source_route[source]);
++      write_flit   = write_flit | ({128{select[source]}} & source_flit[source]);
++      write_length = write_length | ({5{select[source]}} & source_length[source]);
++      write_route  = write_route | ({$bits(route_t){select[source]}} & source_route[source]);
+     end
+   end
+ 
