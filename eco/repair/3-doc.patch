@@ -487,7 +487,18 @@
  
  The SRAMs are clocked ahead of the registers around them. Hold at an SRAM input
  needs the clock-to-output of the launching register plus its wire to exceed
-@@ -761,6 +799,10 @@
+@@ -615,7 +653,9 @@
+ slice area, on the band edge nearest the center. The X and W queues are then
+ about 80 um from the center vertically and 13 um horizontally, and the Y and Z
+ queues about 26 um vertically. Free space is kept beside the turn column for
+-the ECO.
++the ECO, and each turn buffer keeps its source select as a net in synthesis,
++so that the ECO's change of the grant has a cut point ahead of the data
++multiplexers.
+ 
+ The configuration block sits on the south side near the AXI pins. The
+ ``core_clk`` pin is near the middle of the south edge, and the clock tree is
+@@ -761,6 +801,10 @@
                       ejected and each link gets its 64 credits a VC back.
  ``cfg_reset``        configuration reset alone in mid-traffic. Every packet
                       delivered to the right port, routing registers unchanged.
@@ -498,7 +509,7 @@
  ``link_down``        each receive and transmit link down and up inside a packet.
                       Filler completion, error count and credit advertisement.
                       Link up with the sender's side 50 cycles ahead of the
-@@ -776,7 +818,9 @@
+@@ -776,7 +820,9 @@
                       checked per VC at each step, refused heads, both VCs
                       filled to the last credit in debt and after it, debts
                       cleared by a link going down and up and by a core reset,
@@ -509,7 +520,7 @@
  ``backpressure``     random credit return and random ``ej_ready``. No loss, no
                       duplication, order kept.
  ``axi``              every register, response, strobe and the write-before-read
-@@ -815,6 +859,20 @@
+@@ -815,6 +861,20 @@
                       Last, turn buffers Y, Z, W and E in turn, each fed by all
                       its sources for an output that it alone feeds, which must
                       carry 1,000 flits in 1,000 cycles (see Turn buffer flow).
@@ -530,7 +541,7 @@
  ==================== ============================================================
  
  Sign-off runs the testbench on the RTL and on the netlists, with mutants from
-@@ -1122,9 +1180,9 @@
+@@ -1122,9 +1182,9 @@
  Of the faulty senders the link models have only wrong-VC body flits, at most
  three in a run. They leave out senders that overrun their credits, bad-length
  heads and a head bit inside a packet, which the ``errors`` run of the bench
