@@ -3,22 +3,22 @@ Integration notes
 
 ``rtr_core`` is delivered as one flat hard block with ten SRAMs inside. The chip
 has one instance, placed in the slot between the receive link layers on its
-west side and the transmit link layers on its east side. Release 1.2
+west side and the transmit link layers on its east side. Release 1.3
 delivers two revisions, which add to the credit fix of release 1.1 (review row
-E-1) the repairs of review rows CF-12, R-9 and R-10:
+E-1) the repairs of review rows CF-12, R-9, R-10 and R-13:
 
 =========== ============================================ =========================
 revision    contents                                     layout
 =========== ============================================ =========================
-1.2         the base with the credit fix and repairs     new run of the flow
-2.2         1.2 with the injection reserve               reserve ECO on 1.2
+1.3         the base with the credit fix and repairs     new run of the flow
+2.3         1.3 with the injection reserve               reserve ECO on 1.3
 =========== ============================================ =========================
 
-The revisions of releases 1.0 and 1.1 are no longer delivered. Revision 1.2
-keeps the outline, the pins, the pin order and the floorplan of the earlier
+The revisions of releases 1.0, 1.1 and 1.2 are no longer delivered. Revision
+1.3 keeps the outline, the pins, the pin order and the floorplan of the earlier
 revisions, but its cells, clock tree and timing are new. The reserve ECO keeps
 the outline, the pins, the pin order, the clock tree and the SRAMs of revision
-1.2.
+1.3.
 
 The ports, registers and reset behaviour are specified in *Colemanite-RTR
 interface*, and the sizes and budgets are derived in *Colemanite-RTR
@@ -74,7 +74,7 @@ within 30 ps of each other's mean arrival (``make skew``). A phase difference
 between the pins comes straight out of the paths between the clocks, so the
 chip must keep the rising edge of ``cfg_clk`` within 20 ps of the ``core_clk``
 edge that it falls on, either way, at the pins. The constraints of revisions
-1.2 and 2.2 add those 20 ps to the setup and hold margins of every path
+1.3 and 2.3 add those 20 ps to the setup and hold margins of every path
 between the clocks, so sign-off checks the window. A divider flop and a buffer
 alone put ``cfg_clk`` about 56 ps (FF) to 115 ps (SS) late, so the chip must
 balance the divided clock against ``core_clk``.
@@ -134,23 +134,23 @@ sender to its credit counted again at the sender, is at most 47 cycles. The
 receiving router returns a credit within six cycles of the flit reaching its
 pins when the flit leaves the buffer at once.
 
-In revisions 1.1, 1.2, 2.1 and 2.2 a body flit on the wrong VC leaves the
+In revisions 1.1 to 1.3 and 2.1 to 2.3 a body flit on the wrong VC leaves the
 credits exact once the flits of its packet have left, with no action from
 software. The sender waits inside that packet for a credit of the flit's VC,
 so where the flits of that VC wait for the output that the packet holds, the
 packet and its link stall until the link goes down and up or the core is
 reset. While a VC of a link owes credits for such flits, the link refuses every
 head, and the refused packets are counted in ``RX_ERRORS``. The interface note
-of those revisions gives the rules. In revisions 1.2 and 2.2 a refused packet
-is dropped whole by its head's length field, so a sender that spends only the
-credits it holds never overruns a VC. Revisions 1.1 and 2.1 take a flit with
-the head bit on the other VC inside a refused packet as a late head once the
-debt is paid, which can overrun its VC and leave the link's traffic undefined
-until a core reset (review row CF-12). With those revisions, a chip whose link
-layers can send wrong-VC body flits and then a head bit inside a packet must
-reset the core after ``RX_ERRORS`` grows on such a link. A flit sent without a
-credit still leaves the link's credits undefined until the link goes down and
-up or the core is reset.
+of those revisions gives the rules. In revisions 1.2, 1.3, 2.2 and 2.3 a
+refused packet is dropped whole by its head's length field, so a sender that
+spends only the credits it holds never overruns a VC. Revisions 1.1 and 2.1
+take a flit with the head bit on the other VC inside a refused packet as a late
+head once the debt is paid, which can overrun its VC and leave the link's
+traffic undefined until a core reset (review row CF-12). With those revisions,
+a chip whose link layers can send wrong-VC body flits and then a head bit
+inside a packet must reset the core after ``RX_ERRORS`` grows on such a link.
+A flit sent without a credit still leaves the link's credits undefined until
+the link goes down and up or the core is reset.
 In the 1.0 revisions a body flit on the wrong VC moves one credit between the
 VCs, and the link must be taken down and up again after ``RX_ERRORS`` grows.
 
@@ -180,13 +180,14 @@ Scan
 
 The flops are stitched into 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable on the south edge. Chains 0 to 14 hold 2,103 to
-2,105 ``core_clk`` flops each in revisions 1.2 and 2.2 and chain 15 the 104
-``cfg_clk`` flops, so no chain crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
+2,104 ``core_clk`` flops each in revision 1.3, and chain 13 one more in
+revision 2.3, and chain 15 holds the 104 ``cfg_clk`` flops, so no chain
+crosses a clock domain. ``scan_en`` high shifts every chain at 100 MHz, and it
 must be held low in functional mode, where every ``scan_out`` is held low. The
 clock gates are enabled by ``scan_en`` during shift. The SRAMs are not on the
 chains. Each chain inverts at every scan flop, and the scan shift check of each
-revision gives the polarity of every chain. Revision 1.2 is stitched by the
-flow like the base, and the reserve flop of revision 2.2 joins one chain.
+revision gives the polarity of every chain. Revision 1.3 is stitched by the
+flow like the base, and the reserve flop of revision 2.3 joins chain 13.
 
 SRAMs
 -----
@@ -194,9 +195,9 @@ SRAMs
 The ten ``fakeram7_64x256`` SRAMs have a typical-only Liberty model, derated by
 10% in sign-off. Every figure that rests on it is an estimate, including the
 slack of SRAM paths and the SRAM share of power and IR drop. The SRAMs are
-clocked ahead of the registers around them, by at least 40 ps at FF but for
-the SRAM of ``rx_zp`` in revisions 1.2 and 2.2, which leads by 38.4 ps. This
-offset is inside the block and does not change the timing at the pins.
+clocked ahead of the registers around them, by at least 40 ps at FF (48.6 ps
+to 69.6 ps in revisions 1.3 and 2.3, run 016). This offset is inside the block
+and does not change the timing at the pins.
 
 Power and IR drop
 -----------------
@@ -214,9 +215,9 @@ most 25% of the cells of the block, for the leakage budget of the chip.
 Hand-off views
 --------------
 
-``make eco-repair-views`` builds the views of revision 1.2 into
+``make eco-repair-views`` builds the views of revision 1.3 into
 ``build/rtr_core_repair/views`` from a clean checkout, and ``make
-eco-repair2-views`` those of revision 2.2 into
+eco-repair2-views`` those of revision 2.3 into
 ``build/rtr_core_eco_repair/views``. Their SDC files are those of each
 revision's patched copy, with the SRAM check derate and the clock window.
 ``make eco-credit-views``, ``make eco-credit2-views``, ``make views`` and
@@ -303,22 +304,21 @@ scan ports 11.638 / 72.048   35.908 / 41.913 10.277 / 72.661   35.909 / 42.594
 model      11.638 / 89.175   11.540 / 11.540 10.277 / 91.954   14.406 / 14.406
 ========== ================= =============== ================= ===============
 
-On the final layouts of revisions 1.2 and 2.2 every mode passed, with the
-figures from run 014 (``e356d73``). The ``model`` row is negative in setup:
-without a driving cell on the clock pins, the ``cfg_clk`` to ``core_clk``
-counter writes, which carry the 20 ps window, miss by that much in the views'
-own extraction. Sign-off, with BUFx4 on the clock pins, has +13.6 ps and
-+10.6 ps. The models hold port arcs only, so chip timing does not see these
-paths, but a clock edge at the pins sharper than BUFx4's narrows the window.
+On the final layouts of revisions 1.3 and 2.3 every mode passed, with the
+figures from run 016 (``ad0662d``). The ``model`` row is timed without a
+driving cell on the clock pins, and its worst paths are the ``cfg_clk`` to
+``core_clk`` counter writes, which carry the 20 ps window between the clock
+pins; a clock edge at the pins sharper than the specification's BUFx4 narrows
+that window.
 
 ========== ================= =============== ================= ===============
-mode       1.2 setup         1.2 hold        2.2 setup         2.2 hold
+mode       1.3 setup         1.3 hold        2.3 setup         2.3 hold
            (all / ports)     (all / ports)   (all / ports)     (all / ports)
 ========== ================= =============== ================= ===============
-``func``   1.507 / 8.915     33.114 / 41.171 0.501 / 10.985    33.114 / 42.095
-``shift``  900.441 / 900.441 33.114 / 41.171 900.441 / 900.441 33.114 / 42.095
-scan ports 1.507 / 8.915     33.114 / 41.171 0.501 / 10.985    33.114 / 42.095
-model      -13.487 / 25.044  24.492 / 24.492 -14.493 / 26.239  24.540 / 24.540
+``func``   25.722 / 50.699   34.735 / 45.455 20.217 / 52.908   34.735 / 47.671
+``shift``  797.652 / 797.652 34.735 / 45.455 797.652 / 797.652 34.735 / 47.671
+scan ports 25.722 / 50.699   34.735 / 45.455 20.217 / 52.908   34.735 / 47.671
+model      9.800 / 72.544    13.936 / 13.937 7.087 / 72.702    14.102 / 14.102
 ========== ================= =============== ================= ===============
 
 The following is not covered:

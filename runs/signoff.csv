@@ -78,36 +78,38 @@ rtr_core-eco-repair,bench_min_flits_per_kcycle,1000
 rtr_core-eco-repair,bench_shared_lanes_flits_per_kcycle,1000
 rtr_core-eco-repair,bench_shared_link_vc0_cycles,66
 rtr_core-eco-repair,bench_starved_lane_flits_per_kcycle,1000
-rtr_core-eco-repair,cell_area_um2,18283.1
+rtr_core-eco-repair,bench_turn_queue_vc0_cycles,266
+rtr_core-eco-repair,cell_area_um2,18095.6
 rtr_core-eco-repair,core_area_um2,62484.4
 rtr_core-eco-repair,die_area_um2,68596.5
-rtr_core-eco-repair,eco_cells_added_or_moved,252
+rtr_core-eco-repair,eco_cells_added_or_moved,120
 rtr_core-eco-repair,excepted_endpoints,16
 rtr_core-eco-repair,exceptions,7
-rtr_core-eco-repair,hold_slack_ns,0.010951
+rtr_core-eco-repair,hold_slack_ns,0.012151
 rtr_core-eco-repair,max_delays_ns,3
 rtr_core-eco-repair,period_ns,1
-rtr_core-eco-repair,power_mw,90.3761
-rtr_core-eco-repair,setup_slack_ns,0.010604
-rtr_core-eco-repair,synth_cells,83175
+rtr_core-eco-repair,power_mw,88.7948
+rtr_core-eco-repair,setup_slack_ns,0.013251
+rtr_core-eco-repair,synth_cells,84046
 rtr_core-eco-repair,timed_endpoints,134828
-rtr_core-eco-repair,wire_length_um,1.57961e+06
+rtr_core-eco-repair,wire_length_um,1.58615e+06
 rtr_core-repair,bench_axi_compared_cycles,3198
 rtr_core-repair,bench_latency_margin_cycles,2
 rtr_core-repair,bench_min_flits_per_kcycle,1000
 rtr_core-repair,bench_shared_lanes_flits_per_kcycle,1000
 rtr_core-repair,bench_shared_link_vc0_cycles,66
 rtr_core-repair,bench_starved_lane_flits_per_kcycle,1000
-rtr_core-repair,cell_area_um2,18277.6
+rtr_core-repair,bench_turn_queue_vc0_cycles,266
+rtr_core-repair,cell_area_um2,18091.1
 rtr_core-repair,core_area_um2,62484.4
 rtr_core-repair,die_area_um2,68596.5
 rtr_core-repair,excepted_endpoints,16
 rtr_core-repair,exceptions,7
-rtr_core-repair,hold_slack_ns,0.010945
+rtr_core-repair,hold_slack_ns,0.012151
 rtr_core-repair,max_delays_ns,3
 rtr_core-repair,period_ns,1
-rtr_core-repair,power_mw,90.4723
-rtr_core-repair,setup_slack_ns,0.013611
-rtr_core-repair,synth_cells,84019
+rtr_core-repair,power_mw,88.8845
+rtr_core-repair,setup_slack_ns,0.03537
+rtr_core-repair,synth_cells,84063
 rtr_core-repair,timed_endpoints,134824
-rtr_core-repair,wire_length_um,1.57697e+06
+rtr_core-repair,wire_length_um,1.58508e+06

@@ -5,8 +5,9 @@ One row a run of the layout flow. Slacks are in ps at the slow corner unless
 the record says otherwise, and areas are the placer's design area, SRAMs
 included. From the
 clock tree on, setup and hold are sign-off's worst over both modes and all
-corners, and the DRC column counts the router's markers. Run 007 had no
-sign-off run, and its slacks are the flow's own on the extracted layout.
+corners, and the DRC column counts the router's markers. Runs 007 and 015 had
+no sign-off run of their own, and their slacks are the flow's own on the
+extracted layout; run 016 built run 015's layouts again and signed them off.
 
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
 run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow   DRC      area um2   record
@@ -30,4 +31,8 @@ run   date       commit   stage        setup WNS    setup TNS hold WNS  overflow
                            GDS 2.2      +10.6
 014   2026-12-22 e356d73  make signoff +13.6 /      0         +10.9     0          0        34,080     ``014-release-1.2``
                            1.2 and 2.2  +10.6
+015   2026-12-22 1509e3d  GDS 1.3, ECO +25.7 /      0         +12.3     0          0        n/a        ``015-turn-queue-layouts``
+                           GDS 2.3      +20.2
+016   2026-12-22 ad0662d  make signoff +35.4 /      0         +12.2     0          0        33,862     ``016-release-1.3``
+                           1.3 and 2.3  +13.3
 ===== ========== ======== ============ ============ ========= ========= ========== ======== ========== ========================
